@@ -7,7 +7,7 @@ SHELL          := /bin/bash
 THREADS        ?= 8
 SIGNOFF_CONFIG := signoff/solan_rpb.toml
 
-.PHONY: all test function early model signoff clean
+.PHONY: all test function early model signoff power-sources clean
 
 all: test
 
@@ -42,6 +42,27 @@ early: place
 # ============================================================================
 
 test: function xcheck gray-pointer flow-ci early
+
+# ============================================================================
+# Sign-off: the flow to GDS, the command, then the project's own checks
+# ============================================================================
+
+# Every part runs whatever an earlier one found, and the target fails if any
+# of them failed. The command's figures go to runs/signoff.csv.
+FLOW_FINAL := $(FLOW_RESULTS)/6_final
+
+signoff: route
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	checks/run.sh $(FLOW_FINAL).odb $(FLOW_FINAL).spef || status=1; \
+	tests/scan_shift/run.sh $(FLOW_FINAL).v $(FLOW_REPORTS)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
+
+# The committed feed points change only through their generator.
+power-sources: pdn
+	FLOW_HOME=$(FLOW_HOME) POWER_ODB=$(FLOW_RESULTS)/2_5_pdn.odb POWER_TOML=signoff/solan_rpb.power.toml \
+	  openroad -no_init -exit flow/scripts/power_sources.tcl
 
 # ============================================================================
 # Protocol model, outside CI

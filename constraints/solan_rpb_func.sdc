@@ -138,9 +138,16 @@ foreach lane $lanes {
 # reset synchronizer, so hold has no meaning there. Bounding it to one
 # core_clk period, its 500 ps outside included, brings each edge of the
 # level to the synchronizer within the cycle that the reset lengths of the
-# specification allow for it.
+# specification allow for it. The input delay counts from the tree's mean
+# arrival, so the bound adds that arrival (the latest corner's, where the
+# flow loads several).
+lassign [::clock_arrival::measure core_clk] core_name core_pins core_means
+set core_mean 0.0
+dict for {analysis_corner seconds} $core_means {
+    set core_mean [expr {max($core_mean, [sta::time_sta_ui $seconds])}]
+}
 foreach lane $lanes {
-    set_max_delay 1000 -ignore_clock_latency \
+    set_max_delay [expr {1000 + $core_mean}] -ignore_clock_latency \
         -from [get_ports rst_n] -to [get_clocks rx_fclk$lane]
     set_false_path -hold -from [get_ports rst_n] -to [get_clocks rx_fclk$lane]
 }

@@ -69,3 +69,21 @@ set_input_delay {*}$outside -min   0 $inputs
 set outputs [get_ports {scan_out* out*}]
 set_output_delay {*}$outside -max 500 $outputs
 set_output_delay {*}$outside -min   0 $outputs
+
+# ============================================================================
+# Functional crossings
+# ============================================================================
+
+# An SDFH flop loads SI while SE is high, and scan_en holds SE high here, so
+# no functional D path carries data in shift, and no chain runs from an
+# rx_fclk register into a core_clk register. The functional crossings from
+# the rx_fclk registers into core_clk, whose trees differ by some 250 ps of
+# insertion under scan_clk, are therefore not held to hold.
+set rx_registers [get_cells {g_lane*.u_elastic_buffer/write_pointer*
+                             g_lane*.u_elastic_buffer/write_index*
+                             g_lane*.u_elastic_buffer/g_entry*.entry*
+                             g_lane*.u_rx_port/reset_sync/rst_n_out*}]
+set core_registers [get_cells {g_lane*.u_elastic_buffer/pointer_sync/first_stage*
+                               g_lane*.u_elastic_buffer/ready_sync/first_stage*
+                               g_lane*.u_elastic_buffer/read_entry*}]
+set_false_path -hold -from $rx_registers -to $core_registers

@@ -14,7 +14,13 @@ set corner(fast)             _FF_
 # Clock tree
 # ============================================================================
 
-set cts(buffer)              BUFx12_ASAP7_75t_L
+set cts(buffer)              BUFx12_ASAP7_75t_SL
+set cts(entry_buffer)        BUFx16f_ASAP7_75t_SL
+set cts(entry_stages)        2
+set cts(gate)                ICGx4_ASAP7_75t_L
+set cts(gate_cluster)        30
+set cts(free_buffer)         BUFx4f_ASAP7_75t_SL
+set cts(displacement)        {60 20}
 set cts(launch_driver)       BUFx24_ASAP7_75t_L
 set cts(launch_flop)         SDFHx4_ASAP7_75t_L
 set cts(port_buffer)         BUFx2_ASAP7_75t_L
@@ -29,7 +35,8 @@ set cts(sram_levels)         3
 # ============================================================================
 
 set repair(setup_margin)     0
-set repair(hold_margin)      10
+set repair(hold_margin)      20
+set repair(route_margin)     10
 set repair(tns_percent)      100
 set repair(buffer_percent)   40
 

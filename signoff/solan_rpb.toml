@@ -2,7 +2,7 @@
 # solan_rpb.toml         Sign-off configuration of Solan-RPB
 # ============================================================================
 
-include = "signoff/solan_rpb.limits.toml"
+include = ["signoff/solan_rpb.limits.toml", "signoff/solan_rpb.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -73,6 +73,15 @@ from   = ["rst_n"]
 to     = ["g_lane*.u_rx_port.reset_sync.first_stage*"]
 modes  = ["func"]
 reason = "rst_n into each rx_fclk domain through the lane's two-stage reset synchronizer"
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["in*_ctrl[5]", "in*_ctrl[6]", "in*_ctrl[7]"]
+reason = "bits 7:5 of each lane's beat control are reserved, sent as 0 and ignored"
 
 # ============================================================================
 # Inserted logic

@@ -161,28 +161,181 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Clock entry
+# ============================================================================
+
+# core_clk enters on the west edge, about 200 um from the middle of the
+# die, where the tree's root sits, and the port's driver is outside the
+# block. The clock mux is placed at the middle, and the wire to it is driven
+# by cts(entry_stages) strong buffers, the first beside the pin, so that the
+# outside driver sees only a short load.
+set port      [$block findBTerm core_clk]
+set entry_net [$port getNet]
+set mux_input ""
+set net       $entry_net
+for {set depth 0} {$depth < 4 && $mux_input eq ""} {incr depth} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match *clock_mux/clock_select [$inst getName]]} {
+      set mux_input $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne $entry_net} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  if {$mux_input eq "" && $next ne ""} {
+    set net $next
+  }
+}
+if {$mux_input eq ""} {
+  utl::error FLW 79 "core_clk does not reach the core clock mux through buffers."
+}
+set last_net [$mux_input getNet]
+$mux_input disconnect
+if {$last_net ne $entry_net && $last_net ne "NULL" && [llength [$last_net getITerms]] == 0} {
+  odb::dbNet_destroy $last_net
+}
+
+set core_box [$block getCoreArea]
+set end_x    [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+set end_y    [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set mux      [$mux_input getInst]
+$mux setLocation $end_x $end_y
+$mux setPlacementStatus PLACED
+
+set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set start_x [expr {[$core_box xMin] + $dbu}]
+set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set entry_master [$db findMaster $cts(entry_buffer)]
+set net $entry_net
+for {set stage 0} {$stage < $cts(entry_stages)} {incr stage} {
+  set buffer [odb::dbInst_create $block $entry_master core_clock_entry_$stage]
+  set output [odb::dbNet_create $block core_clock_entry_$stage]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set share [expr {double($stage) / $cts(entry_stages)}]
+  $buffer setLocation [expr {round($start_x + $share * ($end_x - $start_x))}] [expr {round($start_y + $share * ($end_y - $start_y))}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  set net $output
+}
+$mux_input connect $net
+
+# ============================================================================
+# Clock gate clusters
+# ============================================================================
+
+# Each clock gate drives up to 273 registers spread over its unit, and the
+# tree builder gave every gate a subtree of its own, three to seven levels
+# deep, which left the gated registers 105 ps apart. Each gate is therefore
+# copied once for every cluster of at most cts(gate_cluster) nearby
+# registers and placed at the cluster's centre, so that every gate drives
+# its registers directly and the tree sees the gates as sinks.
+proc bisect {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+set gate_master [$db findMaster $cts(gate)]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      lassign [centre [$iterm getInst]] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set clusters [bisect $sinks $cts(gate_cluster)]
+  $gate swapMaster $gate_master
+  set index 0
+  foreach cluster $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $cluster {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    set place_x [expr {$sum_x / [llength $cluster]}]
+    set place_y [expr {$sum_y / [llength $cluster]}]
+    if {$index == 0} {
+      $gate setLocation $place_x $place_y
+      $gate setPlacementStatus PLACED
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy_$index"]
+    set net  [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach sink $cluster {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $place_x $place_y
+    $copy setPlacementStatus PLACED
+    incr index
+    incr copies
+  }
+}
+utl::info FLW 83 "Clock gates: [llength $gates], copies added: $copies."
+
+# ============================================================================
 # Clock trees
 # ============================================================================
 
 # The wires are estimated on M5, as the tree is routed, and the tree uses
-# one strong buffer throughout. Levels are balanced across the clock gates,
-# which otherwise leave the gated registers 150 ps apart from the others.
+# one strong buffer throughout. Only the clock muxes' outputs get a tree,
+# so the gates are sinks like the registers and drive their own clusters.
 estimate_parasitics -placement
+set roots {}
+foreach inst [$block getInsts] {
+  if {[string match *clock_mux/clock_select [$inst getName]]} {
+    lappend roots [[$inst findITerm Y] getNet]
+  }
+}
 clock_tree_synthesis \
   -buf_list $cts(buffer) \
   -root_buf $cts(buffer) \
   -sink_clustering_enable \
-  -balance_levels \
   -repair_clock_nets \
-  -apply_ndr none
+  -apply_ndr none \
+  -clk_nets [join [lmap net $roots {$net getName}] " "]
 
 # ============================================================================
 # Leaves of the core_clk tree
 # ============================================================================
 
-# A leaf is a tree buffer that drives flops of the core tree directly, not
-# through a clock gate. The tree builder splits the root into a net for the
-# clock gates and one for the registers, through a buffer of its own.
+# A leaf is a tree buffer that drives registers or clock gates of the core
+# tree. The tree builder splits the root into a net for the clock gates and
+# one for the registers, through a buffer of its own.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match $cts(buffer) [[$inst getMaster] getName]]} {
@@ -194,7 +347,7 @@ foreach inst [$block getInsts] {
   }
   set flops 0
   foreach iterm [$output getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    if {[regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} {
       incr flops
     }
   }
@@ -338,12 +491,55 @@ for {set lane 0} {$lane < 4} {incr lane} {
   utl::info FLW 77 "Lane $lane: launch driver beside [$leaf getName], [llength $flops] flops on $cts(launch_rows) row buffers, forwarding cell on [$nearest getName]."
 }
 
+
+# ============================================================================
+# Free registers a level down
+# ============================================================================
+
+# Registers without a clock gate sit on the same leaves as the gates, one
+# gate delay ahead of the gated registers. Each leaf's free registers
+# therefore get a buffer of their own, close to them.
+set free_master [$db findMaster $cts(free_buffer)]
+set index 0
+foreach leaf $leaves {
+  set net   [[$leaf findITerm Y] getNet]
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $flops {
+    lassign [centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $free_master free_clock_buffer_$index]
+  set free_net [odb::dbNet_create $block free_clock_$index]
+  $free_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $free_net
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $free_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+utl::info FLW 84 "Free register buffers: $index."
+
 # ============================================================================
 # Legal placement
 # ============================================================================
 
 connect_supplies
-detailed_placement
+detailed_placement -max_displacement $cts(displacement)
 check_placement -verbose
 
 # ============================================================================

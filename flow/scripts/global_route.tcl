@@ -27,6 +27,24 @@ global_route \
   -verbose
 
 estimate_parasitics -global_routing
+
+# ============================================================================
+# Repair on global route wires
+# ============================================================================
+
+# Placement's wire estimates read hold about 25 ps better at FF than the
+# extracted layout, so hold and slew are repaired again on the routes.
+global_route -start_incremental
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+repair_timing -hold \
+  -hold_margin        $repair(route_margin) \
+  -max_buffer_percent $repair(buffer_percent)
+detailed_placement -max_displacement $cts(displacement)
+check_placement -verbose
+connect_supplies
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 foreach scene $corners {
   utl::info FLW 90 [format "global route %-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
     $scene [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \

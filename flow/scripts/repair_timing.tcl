@@ -37,6 +37,11 @@ set before [cell_names]
 # Repair
 # ============================================================================
 
+# Scan stitching and the clock gate copies came after placement's repair,
+# and left long scan and enable nets over the slew limit.
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+report_slack "after design"
+
 # Setup first, then hold, each against both corners. The SRAM inputs and the
 # inbound pins need most of the hold buffers.
 repair_timing -setup \
@@ -54,7 +59,7 @@ foreach pass {1 2} {
   report_slack "hold pass $pass"
 }
 
-detailed_placement
+detailed_placement -max_displacement $cts(displacement)
 check_placement -verbose
 connect_supplies
 estimate_parasitics -placement
