@@ -160,6 +160,13 @@ No chain crosses a domain. No chain ends on the first stage of a
 synchronizer, because the last flop of a chain also drives the wire to its
 scan_out pin, a load that a first stage must not carry.
 
+The scan flop (SDFH) has only an inverted output, so every hop of a chain
+inverts. A chain of odd length therefore shows its scan_in pattern
+inverted at scan_out, and a pattern tool must know each chain's parity,
+which the flow writes beside the chain order. The reset is synchronous and
+every scan flop takes SI while scan_en is high, so rst_n has no effect on
+shift. It is held asserted (low) during shift.
+
 At E = 7 a lane's rx_fclk domain holds about 780 flops, the capture
 register and seven entries of 96 bits. The other 13,200 or so of the
 16,362 flops of the synthesis at that depth are on core_clk and give about
@@ -341,10 +348,29 @@ Each rx_fclk tree is built to 150 ps of insertion delay and 30 ps of skew
 over its lane's capture flops. The project's own scripts measure these
 figures from the sign-off parasitics at SS and FF.
 
-The core_clk tree starts at the west pin. The eight SRAM clock pins are
-sinks of the register tree, balanced with the bank input registers and the
-read data registers, rather than on a tree of their own. Each rx_fclk has
-its own tree from its pin in the middle of the lane's inbound pins.
+The core_clk tree starts at the west pin. Two strong buffers carry the
+clock from the pin to the core clock mux at the middle of the die, where
+the tree's root sits. Every clock gate is copied once for each cluster of
+at most 30 nearby registers and placed among them, so that a gate drives
+its registers directly. The tree is then built on the clock muxes'
+outputs alone, with SLVT buffers, and the gates are its sinks beside the
+free registers. Each leaf's free registers get a buffer of their own, which
+stands in for the gate delay of the gated registers. The stock tree builder
+instead gave each gate a subtree three to seven levels deep and balanced
+them with delay buffers, which spread the registers over 150 ps.
+
+The eight SRAM clock pins are on the register tree rather than on a tree
+of their own. Each has a buffer beside its pin, fed three levels above the
+nearest leaf, so that the SRAM is clocked somewhat ahead of its input and
+output registers. That gives the read path, which closes into a flop in the
+same cycle, more time, and the SRAM's data pins more hold. Each rx_fclk has
+its own tree from its pin in the middle of the lane's inbound pins, and its
+clock gates are copied in the same way.
+
+Insertion delay is judged on the latest register sink and skew on the
+spread of all register sinks, each latency taken midway between the early
+and late arrival. The SRAM clock pins and the launch flops are clocked
+apart on purpose and are reported as groups of their own.
 
 8.2 Forwarded clocks
 --------------------
@@ -407,6 +433,14 @@ workload run. The supply is applied at points on the mesh that model the
 SoC's connection rather than at the end of every strap. The 3% is the
 block's own share, counted from those points down, since the SoC's drop adds
 to it.
+
+The SoC is taken to feed the block through flip-chip bumps that land on its
+M9 straps. Each rail's bumps lie on a 50 um square grid centred on the die,
+and the VSS grid is offset from the VDD grid by 25 um in both directions,
+which gives 32 VDD and 21 VSS bumps. A bump joins the nearest M9 strap of
+its rail under a 16 um pad and feeds it at three points along the pad. The
+flow writes these points into the sign-off configuration from the power
+grid database (make power-sources).
 
 11. Cell budget
 ===============

@@ -95,12 +95,79 @@ Repair at global route inserted a buffer that the legalizer could not place
 (DPL-0036), so that stage now only routes, and the FF hold miss of
 -18.4 ps stands.
 
-4. Next run
-===========
+4. Sign-off of run R1
+=====================
 
-The next run fixes the rst_n bound in the func SDC, builds the core_clk
-tree so that gated and free branches are balanced (an own trunk with the
-gates placed by their registers), returns hold repair to global route with
-the legalizer failure guarded, gives lane 3's forwarded clock about 3 ps
-more delay, and then runs the sign-off command. No DRC, LVS, IR or power
-figure exists yet.
+The sign-off command was run in full on the R1 database (commit 9e2855f,
+both modes, SS, TT and FF with extracted parasitics, 6 threads, 31
+minutes). It gave SIGNOFF FAIL. Design, bench, coverage, mutants,
+equivalence, RTL match, crossings, gate-level simulation, placement,
+macros, grid, routing, power, IR drop, DRC and LVS passed. The failed
+checks are listed below.
+
+=============  ==============================================================
+Check          Finding
+=============  ==============================================================
+structure      12 unread inputs, bits 7:5 of each lane's beat control, which
+               the Interface Specification reserves
+slack          setup -145.7 ps at SS on rst_n to the rx reset synchronizers
+               (the SDC bound); scan_out[5] output setup -85.6 ps; func hold
+               -18.4 ps at FF on 505 endpoints, mostly SRAM data pins and
+               launch flops; shift hold -221.8 ps at SS on 421 endpoints
+electrical     184 slew and 2 capacitance misses at SS, on scan and enable
+               nets that scan stitching made after placement's repair
+clocks         core_clk port skew 78.0 ps at SS against 50 ps (11 of 989
+               port registers); one clock pin at 86 ps slew at TT against
+               60 ps
+record         no row in runs/signoff.csv
+=============  ==============================================================
+
+The shift hold misses are the functional crossings from the rx_fclk
+registers into core_clk (408 of the 925 endpoints at FF), which in shift
+run on one scan_clk through trees about 250 ps apart, and the SRAM data
+pins and launch flops that also miss in func. Since every scan flop loads
+SI in shift, the crossings carry no data there, and the shift SDC now
+leaves them out of hold with that reason. IR drop read 0.86% with the
+supply applied over all 17 M9 pin shapes, which is not the SoC's
+connection. The figures below come from the same run.
+
+======================  ===========  ======================  ============
+Figure                  Value        Figure                  Value
+======================  ===========  ======================  ============
+Power, TT               91.1 mW      Placed cells            97,084
+Macro power             62.9 mW      Wire length             847,360 um
+Clock power             5.7 mW       DRC violations          0
+Leakage                 1.27 mW      DRC stock markers       78,343
+======================  ===========  ======================  ============
+
+5. Clock tree trials
+====================
+
+The core_clk tree was rebuilt on the R1 placement in the trials below,
+each a run of the tree stage alone. Arrivals are at SS with placement
+parasitics and are estimates. Free registers include the SRAM clock pins,
+which are fed a few levels up on purpose and make the lowest figure.
+
+=====  ===============================================  ==========  ==========  ==========  =======
+Trial  Tree                                             Gated (ps)  Free (ps)   Launch      Buffers
+=====  ===============================================  ==========  ==========  ==========  =======
+T0     R1 script (stock tree, levels balanced)          408-513     429-539     520-560     3,044
+T1     stock tree, no sink clustering                   414-483     443-537     520-562     3,410
+T2     gates copied per cluster of 30, tree on the      385-449     305-462     407-436     488
+       mux outputs only, free registers one level down
+T3     T2 with SLVT tree buffers and sink clustering    365-438     272-398     382-408     570
+T4     T3 with the mux at the middle, two entry         363-435     269-395     380-405     570
+       buffers from the pin
+T5     T4 with a 25 um clustering diameter              363-435     225-399     378-407     570
+T6     T4 with buffers every 60 um                      376-437     272-389     370-424     570
+=====  ===============================================  ==========  ==========  ==========  =======
+
+The stock tree gave every clock gate a subtree of its own, three to seven
+levels deep, and then delayed the free registers by four buffers. Copying
+each gate once for every cluster of at most 30 nearby registers and building
+the tree on the muxes' outputs alone turns the gates into sinks of one
+balanced tree. That cut the spread of the gated registers from 105 to 73 ps
+and the tree from 3,044 to 570 buffers. T4 is the committed tree. At SS
+about 125 ps is spent from the pin to the mux output at the middle of the
+die, 230 ps in six tree levels, and 40 to 60 ps in the gate, so the
+insertion target of 350 ps is still missed by about 35 ps at the mean.
