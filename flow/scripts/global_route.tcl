@@ -33,12 +33,15 @@ estimate_parasitics -global_routing
 # ============================================================================
 
 # Placement's wire estimates read hold about 25 ps better at FF than the
-# extracted layout, so hold and slew are repaired again on the routes.
-global_route -start_incremental
+# extracted layout, so hold and slew are repaired again on the routes. The
+# repair runs outside the incremental router, which otherwise reroutes at
+# every step and made no progress in 15 minutes. Only the cells that
+# legalisation moves are rerouted.
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -hold \
   -hold_margin        $repair(route_margin) \
   -max_buffer_percent $repair(buffer_percent)
+global_route -start_incremental
 detailed_placement -max_displacement $cts(displacement)
 check_placement -verbose
 connect_supplies
