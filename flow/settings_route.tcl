@@ -35,8 +35,8 @@ set cts(sram_levels)         3
 # ============================================================================
 
 # A margin of 20 ps after the tree gave 19,869 hold endpoints, nearly every
-# scan hop, so most of the margin is left to the repair on global routes,
-# whose wires read hold as the extracted layout does.
+# scan hop, so most of the margin is left to the repair on the routed and
+# extracted layout.
 set repair(setup_margin)     0
 set repair(hold_margin)      5
 set repair(route_margin)     10

@@ -29,18 +29,14 @@ global_route \
 estimate_parasitics -global_routing
 
 # ============================================================================
-# Repair on global route wires
+# Slew repair on global route wires
 # ============================================================================
 
-# Placement's wire estimates read hold about 25 ps better at FF than the
-# extracted layout, so hold and slew are repaired again on the routes. The
-# repair runs outside the incremental router, which otherwise reroutes at
-# every step and made no progress in 15 minutes. Only the cells that
-# legalisation moves are rerouted.
+# Nets that global routing made longer than placement's estimate are
+# buffered again. Hold is repaired on the extracted layout after detailed
+# routing: on global route parasitics the resizer reroutes each changed net,
+# and its first iteration had not ended after 15 minutes.
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-repair_timing -hold \
-  -hold_margin        $repair(route_margin) \
-  -max_buffer_percent $repair(buffer_percent)
 global_route -start_incremental
 detailed_placement -max_displacement $cts(displacement)
 check_placement -verbose
