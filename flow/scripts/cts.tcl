@@ -216,8 +216,8 @@ set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set entry_master [$db findMaster $cts(entry_buffer)]
 set net $entry_net
 for {set stage 0} {$stage < $cts(entry_stages)} {incr stage} {
-  set buffer [odb::dbInst_create $block $entry_master core_clock_entry_$stage]
-  set output [odb::dbNet_create $block core_clock_entry_$stage]
+  set buffer [odb::dbInst_create $block $entry_master core_clock_entry_buffer_$stage]
+  set output [odb::dbNet_create $block core_clock_entry_net_$stage]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
