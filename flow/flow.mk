@@ -48,7 +48,7 @@ define flow_stage
 endef
 
 .PHONY: synth scan outline pins tapcell pdn floorplan global-place repair-design detail-place place \
-        scan-chains cts repair-timing clock-tree global-route detail-route eco-hold fill final gds route flow-clocks flow-picture \
+        scan-chains cts repair-timing clock-tree global-route detail-route fill final gds route flow-clocks flow-picture \
         flow-check flow-report flow-ci pin-order
 
 # ============================================================================
@@ -136,8 +136,7 @@ clock-tree: repair-timing
 
 GLOBAL_ROUTE_INPUTS := $(FLOW_STAMPS)/4_2_repair_timing flow/scripts/global_route.tcl $(ROUTE_COMMON)
 DETAIL_ROUTE_INPUTS := $(FLOW_STAMPS)/5_1_global_route flow/scripts/detail_route.tcl $(ROUTE_COMMON)
-ECO_HOLD_INPUTS     := $(FLOW_STAMPS)/5_2_detail_route flow/scripts/eco_hold.tcl $(ROUTE_COMMON)
-FILL_INPUTS         := $(FLOW_STAMPS)/5_2_eco_hold flow/scripts/fill.tcl $(ROUTE_COMMON)
+FILL_INPUTS         := $(FLOW_STAMPS)/5_2_detail_route flow/scripts/fill.tcl $(ROUTE_COMMON)
 FINAL_INPUTS        := $(FLOW_STAMPS)/5_3_fill flow/scripts/final.tcl $(ROUTE_COMMON)
 GDS_INPUTS          := $(FLOW_STAMPS)/6_1_final flow/scripts/stream.sh
 
@@ -147,11 +146,7 @@ global-route: clock-tree
 detail-route: global-route
 	$(call flow_stage,5_2_detail_route,$(DETAIL_ROUTE_INPUTS),$(FLOW_OPENROAD) flow/scripts/detail_route.tcl,$(FLOW_RESULTS)/5_2_detail_route.odb)
 
-# Hold is repaired on the routed, extracted layout, as an ECO.
-eco-hold: detail-route
-	$(call flow_stage,5_2_eco_hold,$(ECO_HOLD_INPUTS),$(FLOW_OPENROAD) flow/scripts/eco_hold.tcl,$(FLOW_RESULTS)/5_2_eco_hold.odb)
-
-fill: eco-hold
+fill: detail-route
 	$(call flow_stage,5_3_fill,$(FILL_INPUTS),$(FLOW_OPENROAD) flow/scripts/fill.tcl,$(FLOW_RESULTS)/5_3_fill.odb)
 
 final: fill

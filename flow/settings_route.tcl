@@ -35,8 +35,9 @@ set cts(sram_levels)         3
 # ============================================================================
 
 # A margin of 20 ps after the tree gave 19,869 hold endpoints, nearly every
-# scan hop, so most of the hold margin is left to the ECO on the routed and
-# extracted layout. Routing took about 20 ps of setup from the rst_n paths
+# scan hop, so most of the hold margin is left to the repair on global
+# routes, whose parasitics read hold within 2 ps of the extracted layout in
+# run R1. Routing took about 20 ps of setup from the rst_n paths
 # at SS in run R2, so setup is repaired to 25 ps after the tree.
 set repair(setup_margin)     25
 set repair(hold_margin)      5
@@ -45,14 +46,14 @@ set repair(tns_percent)      100
 set repair(buffer_percent)   40
 
 # ============================================================================
-# Hold ECO
+# Hold repair on global routes
 # ============================================================================
 
 # A BUFx2 adds about 12 ps at FF and 23 ps at SS with its short load.
-set eco(buffer)              BUFx2_ASAP7_75t_L
-set eco(step_fast)           11
-set eco(step_slow)           20
-set eco(setup_reserve)       30
+set hold(buffer)             BUFx2_ASAP7_75t_L
+set hold(step_fast)          11
+set hold(step_slow)          20
+set hold(setup_reserve)      30
 
 # ============================================================================
 # Routing

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/scripts/load_corners.tcl
-load_corners 5_2_eco_hold.odb 1
+load_corners 5_2_detail_route.odb 1
 
 filler_placement $route(fill_cells)
 connect_supplies

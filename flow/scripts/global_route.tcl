@@ -33,13 +33,100 @@ estimate_parasitics -global_routing
 # ============================================================================
 
 # Nets that global routing made longer than placement's estimate are
-# buffered again. Hold is repaired on the extracted layout after detailed
-# routing: on global route parasitics the resizer reroutes each changed net,
-# and its first iteration had not ended after 15 minutes.
+# buffered again.
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 global_route -start_incremental
 detailed_placement -max_displacement $cts(displacement)
 check_placement -verbose
+connect_supplies
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ============================================================================
+# Endpoints short of hold
+# ============================================================================
+
+# On global route parasitics the resizer reroutes every net it changes,
+# and its hold repair had not ended its first iteration after 15 minutes.
+# Each endpoint short of the margin at either corner instead gets a chain
+# of hold(buffer) cells in front of its pin, one for every hold(step_fast)
+# of shortfall at FF or hold(step_slow) at SS, as long as setup at SS keeps
+# hold(setup_reserve) per cell.
+set shortfall {}
+foreach scene $corners {
+  set step [expr {$scene eq "fast" ? $hold(step_fast) : $hold(step_slow)}]
+  foreach path [find_timing_paths -path_delay min -corner $scene -slack_max $repair(route_margin) \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin    [get_property $path endpoint]
+    set needed [expr {int(ceil(($repair(route_margin) - [get_property $path slack]) / $step))}]
+    if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {![dict exists $shortfall $name] || [dict get $shortfall $name] < $needed} {
+      dict set shortfall $name $needed
+    }
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster $hold(buffer)]
+set block    [ord::get_db_block]
+set added    0
+set skipped  {}
+set index    0
+global_route -start_incremental
+dict for {name needed} $shortfall {
+  set pin   [sta::find_pin $name]
+  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+  set room  [expr {int(floor($setup / $hold(setup_reserve)))}]
+  if {$room < $needed} {
+    lappend skipped $name
+    set needed $room
+  }
+  if {$needed <= 0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net   [$iterm getNet]
+  set location [[$iterm getInst] getLocation]
+  $iterm disconnect
+  for {set count 0} {$count < $needed} {incr count} {
+    set buffer [odb::dbInst_create $block $buffer_master hold_buffer_$index]
+    set output [odb::dbNet_create $block hold_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr index
+    incr added
+  }
+  $iterm connect $net
+}
+utl::info FLW 93 "Hold repair: [dict size $shortfall] endpoints short, $added cells added, [llength $skipped] held back by setup."
+foreach name [lrange $skipped 0 19] {
+  utl::info FLW 94 "Held back by setup: $name"
+}
+
+# ============================================================================
+# Legal placement
+# ============================================================================
+
+# Every other cell is locked while the new buffers are legalised, so that
+# the incremental router has only their nets to route.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_buffer_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $cts(displacement)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
 connect_supplies
 global_route -end_incremental
 estimate_parasitics -global_routing
