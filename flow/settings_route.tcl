@@ -17,7 +17,7 @@ set corner(fast)             _FF_
 set cts(buffer)              BUFx12_ASAP7_75t_SL
 set cts(entry_buffer)        BUFx16f_ASAP7_75t_SL
 set cts(entry_stages)        2
-set cts(gate)                ICGx4_ASAP7_75t_L
+set cts(gate)                ICGx5_ASAP7_75t_L
 set cts(gate_cluster)        30
 set cts(free_buffer)         BUFx4f_ASAP7_75t_SL
 set cts(displacement)        {60 20}

@@ -161,73 +161,87 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# Clock entry
+# Clock entries
 # ============================================================================
 
-# core_clk enters on the west edge, about 200 um from the middle of the
-# die, where the tree's root sits, and the port's driver is outside the
-# block. The clock mux is placed at the middle, and the wire to it is driven
-# by cts(entry_stages) strong buffers, the first beside the pin, so that the
-# outside driver sees only a short load.
-set port      [$block findBTerm core_clk]
-set entry_net [$port getNet]
-set mux_input ""
-set net       $entry_net
-for {set depth 0} {$depth < 4 && $mux_input eq ""} {incr depth} {
-  set next ""
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[string match *clock_mux/clock_select [$inst getName]]} {
-      set mux_input $iterm
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      set next [[$inst findITerm Y] getNet]
-      odb::dbInst_destroy $inst
+# core_clk enters on the west edge and scan_clk on the north edge, 90 to
+# 200 um from the middle of the die, where the core tree's root sits, and
+# each port's driver is outside the block. The core clock mux is placed at
+# the middle, and each entry wire is rebuilt as cts(entry_stages) strong
+# buffers, the first beside the pin and the rest evenly on the way to the
+# mux, in place of the repair buffers that placement left on it. The rx
+# clock muxes take scan_clk from the end of its entry, at the middle, so
+# that in shift their trees start about as late as the core tree.
+set core_box [$block getCoreArea]
+set middle_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+set middle_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[$inst getName] eq "u_core_clock_mux/clock_select"} {
+    $inst setLocation $middle_x $middle_y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc rebuild_entry {port_name} {
+  global block db dbu cts middle_x middle_y
+  set port       [$block findBTerm $port_name]
+  set entry_net  [$port getNet]
+  set mux_inputs {}
+  set nets       [list $entry_net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match *clock_mux/clock_select [$inst getName]]} {
+          lappend mux_inputs $iterm
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+          odb::dbInst_destroy $inst
+        } else {
+          utl::error FLW 79 "$port_name reaches [$inst getName], not only clock muxes."
+        }
+      }
       if {$net ne $entry_net} {
         odb::dbNet_destroy $net
       }
     }
+    set nets $next
   }
-  if {$mux_input eq "" && $next ne ""} {
-    set net $next
+  if {[llength $mux_inputs] == 0} {
+    utl::error FLW 85 "$port_name reaches no clock mux."
   }
-}
-if {$mux_input eq ""} {
-  utl::error FLW 79 "core_clk does not reach the core clock mux through buffers."
-}
-set last_net [$mux_input getNet]
-$mux_input disconnect
-if {$last_net ne $entry_net && $last_net ne "NULL" && [llength [$last_net getITerms]] == 0} {
-  odb::dbNet_destroy $last_net
+
+  set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set start_x [expr {max([[$block getCoreArea] xMin] + $dbu, min([[$block getCoreArea] xMax] - $dbu, ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set start_y [expr {max([[$block getCoreArea] yMin] + $dbu, min([[$block getCoreArea] yMax] - $dbu, ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  set master  [$db findMaster $cts(entry_buffer)]
+  set net     $entry_net
+  for {set stage 0} {$stage < $cts(entry_stages)} {incr stage} {
+    set buffer [odb::dbInst_create $block $master ${port_name}_entry_buffer_$stage]
+    set output [odb::dbNet_create $block ${port_name}_entry_net_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set share [expr {double($stage) / $cts(entry_stages)}]
+    $buffer setLocation [expr {round($start_x + $share * ($middle_x - $start_x))}] \
+                        [expr {round($start_y + $share * ($middle_y - $start_y))}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    set net $output
+  }
+  foreach iterm $mux_inputs {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  utl::info FLW 86 "$port_name entry: $cts(entry_stages) buffers to [llength $mux_inputs] clock mux inputs."
 }
 
-set core_box [$block getCoreArea]
-set end_x    [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
-set end_y    [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
-set mux      [$mux_input getInst]
-$mux setLocation $end_x $end_y
-$mux setPlacementStatus PLACED
-
-set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-set start_x [expr {[$core_box xMin] + $dbu}]
-set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set entry_master [$db findMaster $cts(entry_buffer)]
-set net $entry_net
-for {set stage 0} {$stage < $cts(entry_stages)} {incr stage} {
-  set buffer [odb::dbInst_create $block $entry_master core_clock_entry_buffer_$stage]
-  set output [odb::dbNet_create $block core_clock_entry_net_$stage]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  set share [expr {double($stage) / $cts(entry_stages)}]
-  $buffer setLocation [expr {round($start_x + $share * ($end_x - $start_x))}] [expr {round($start_y + $share * ($end_y - $start_y))}]
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  set net $output
-}
-$mux_input connect $net
+rebuild_entry core_clk
+rebuild_entry scan_clk
 
 # ============================================================================
 # Clock gate clusters
