@@ -121,9 +121,9 @@ foreach port [$block getBTerms] {
   set cells  [port_chain [$port getNet]]
   set buffer [lindex $cells 0]
   set flop   [lindex $cells end]
-  set hold   [[[$flop findITerm D] getNet] getFirstOutput]
-  if {$hold ne "NULL"} {
-    lappend cells [$hold getInst]
+  set hold_mux [[[$flop findITerm D] getNet] getFirstOutput]
+  if {$hold_mux ne "NULL"} {
+    lappend cells [$hold_mux getInst]
   }
   $flop swapMaster $launch_master
   lassign [centre $buffer] x y
