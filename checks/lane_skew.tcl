@@ -154,10 +154,10 @@ puts $bit_file [format "%-6s %-5s %-16s %9s %9s  %s" corner lane port latest ear
 set uncertainties {}
 foreach lane $lanes {
   foreach name [lsort -dictionary [dict keys [dict get $bits $lane]]] {
-    lassign [dict get $bits $lane $name max] late setup
-    lassign [dict get $bits $lane $name min] early hold
-    lappend uncertainties $setup $hold
-    set within [expr {$late + $setup <= $window && $early - $hold >= -$window}]
+    lassign [dict get $bits $lane $name max] late late_uncertainty
+    lassign [dict get $bits $lane $name min] early early_uncertainty
+    lappend uncertainties $late_uncertainty $early_uncertainty
+    set within [expr {$late + $late_uncertainty <= $window && $early - $early_uncertainty >= -$window}]
     dict set bits $lane $name within $within
     puts $bit_file [format "%-6s %-5d %-16s %+9.1f %+9.1f  %s" $label $lane $name $late $early \
       [expr {$within ? "yes" : "no"}]]
