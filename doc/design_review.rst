@@ -26,9 +26,9 @@ added to this table.
 
 Every bench run named below passed on the RTL of the commit that set the
 elastic-buffer depth to 7, and the protocol model passed with the results
-in the Solan-RPB Protocol Model. Runs on the layout (hold at the inbound
-pins, the per-lane skew table) and on the netlists have not been made yet,
-and their rows say "not run". Bench runs are named by their plusargs, and
+in the Solan-RPB Protocol Model. Runs on the layout and the netlists are
+those of the Solan-RPB Routing Record, and rows whose cover is not run
+yet say "not run". Bench runs are named by their plusargs, and
 model checks by their make target.
 
 3. Findings
@@ -119,7 +119,8 @@ The findings, their fixes and the runs that cover them are listed below.
        before the outline is frozen.
      - floorplan check in CI at the first placement, and the outline check
        at RTL freeze
-     - floorplan check passed at placement; RTL freeze not yet declared
+     - floorplan check passed at placement; RTL freeze declared on the RTL
+       of commit f09845f, with this outline
    * - R8
      - With 50 ps minimum input delay and 150 ps of rx_fclk insertion, hold
        slack was about -90 ps at SS and -35 ps at FF on all 384 inbound
@@ -127,9 +128,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - serious
      - About 100 ps of hold delay a bit, roughly 1,500 buffers, is placed
        beside the inbound pins.
-     - sign-off timing, hold on in<i>_* at SS and FF (first routed run, not
-       yet run)
-     - not run
+     - sign-off timing, hold on in<i>_* at SS and FF
+     - passed in run R4, with 1,764 buffers at the inbound pins
    * - R9
      - With 30 and 8 ps of uncertainty on tx_fclk the window shrank to -37 to
        +15 ps, which left 1.5 ps for launch-row skew at SS.
@@ -140,8 +140,10 @@ The findings, their fixes and the runs that cover them are listed below.
        path matches clock-to-output at both corners, and launch-row skew is
        held within +/-10 ps.
      - per-lane skew table at SS and FF, and the outbound port checks of
-       sign-off (first routed run, not yet run)
-     - not run
+       sign-off
+     - run R4: every bit inside at FF and 1,055 of 1,056 at SS; out0_data[10]
+       is at +44.2 ps, 0.2 ps outside with the 1 ps uncertainty; launch-row
+       skew 8.4 to 11.9 ps at SS
    * - R10
      - Core 1 on row 5 (unit rows 72 to 103) asked for row 106. A 5-bit row
        aliased it to row 74, and 25 wrong words returned with err clear.
@@ -166,7 +168,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - The project's own macro model, in which a write replaces the word.
        The read data register loads only in the cycle after a read.
      - every bench run, on RTL and on the netlists in sign-off
-     - passed on RTL; netlists not yet run
+     - passed on RTL, and in sign-off's gate-level runs on the synthesized
+       and routed netlists of run R1
    * - R13
      - Choosing E by cell count read as padding, and E = 6 failed if the
        write side acted on its late view of the read pointer.

@@ -171,3 +171,164 @@ and the tree from 3,044 to 570 buffers. T4 is the committed tree. At SS
 about 125 ps is spent from the pin to the mux output at the middle of the
 die, 230 ps in six tree levels, and 40 to 60 ps in the gate, so the
 insertion target of 350 ps is still missed by about 35 ps at the mean.
+
+6. Run R2, make signoff from a clean checkout
+=============================================
+
+Run R2 was the first make signoff from a clean checkout, in a build
+folder of its own, with 8 threads. It began at commit 17e0b30 and was
+stopped twice and continued in the same checkout: once at commit 4309aa0,
+during placement and before the tree stage, when the hold margin after
+the tree fell from 20 to 5 ps; and once at commit 73355b4, when the global
+route stage's hold repair made no progress in 15 minutes and was taken
+out. The tree stage and everything after it ran at 73355b4. Each stage's
+time is given below.
+
+===================  =======  ===================  ===================
+Stage                Time     Stage                Time
+===================  =======  ===================  ===================
+Synthesis            93 s     Tree                 39 s
+Scan flops           9 s      Timing repair        156 s
+Floorplan, pins,     107 s    Global route         490 s
+taps, power grid
+Global placement     497 s    Detailed route       1,655 s
+Repair, detailed     49 s     Fill, final, GDS     about 300 s
+placement, chains
+Sign-off command     1,280 s  Own checks           about 300 s
+===================  =======  ===================  ===================
+
+The three parts took 1,674 s, 686 s and 3,955 s, 6,315 s in all (1 h
+45 min). Repair after the tree added 4,431 cells, 1,762 of them at the
+inbound pins (review finding R8 planned about 1,500). Global route had no
+overflow at 20.3% usage, and detailed routing ended with 0 violations.
+The routed block held 67,561 cells, 19.7% of them SLVT, at 53.6%
+utilization with the macros.
+
+The sign-off command gave SIGNOFF FAIL. The entry buffers of core_clk and
+their nets had the same names, which a netlist cannot hold, so Yosys could
+not read the final netlist and the checks that read it (gatesim, equiv,
+rtl, structure, crossings, power, IR drop) stopped, and the two nets had
+no parasitics. The own checks stopped for the same reason, as they must.
+The other findings are listed below.
+
+==========  ================================================================
+Check       Finding
+==========  ================================================================
+slack       setup -57.1 ps at SS on 23 endpoints, all from rst_n, where a
+            BUFx10 drove 98 loads across a lane; func hold -52.7 ps at FF on
+            102 endpoints, scan hops and SRAM data; shift hold and output
+            hold about -54 ps at the scan ports of chains 2 and 7
+clocks      core_clk port skew passed in func at every corner (it failed at
+            78 ps in R1); in shift the rx trees started 296 ps ahead of the
+            scan_clk mean, against 250 ps, because scan_clk reached the core
+            mux through a long unbuffered wire; 9 clock pins behind one
+            ICGx4 copy had 65.5 ps of slew at TT against 60 ps
+electrical  6 to 10 slew misses in the writer, at most 342 ps against 320
+==========  ================================================================
+
+DRC, LVS, routing, placement, macros, grid, bench, coverage and mutants
+passed. The final stage's own timing, with both corners loaded, read
+setup -65.5 ps at SS and hold -52.7 ps at FF. Global route had read hold
+-66.0 ps at FF, so its parasitics are close to the extracted layout's for
+hold, and hold is now repaired there (run R3).
+
+7. Run R3, hold repair on global routes
+=======================================
+
+Run R3 continued R2's build from the tree stage, at commit 14d2941, with
+setup repaired to a 25 ps margin after the tree and hold repaired on the
+global routes. On global route parasitics the resizer's own hold repair
+reroutes every net that it changes and had not finished a single iteration
+in 15 minutes, and a hold ECO after detailed routing was tried on R2's
+routed database and given up, because its detailed route found over a
+million violations at 30% of the first pass. The global route stage
+therefore puts a chain of BUFx2 cells in front of each endpoint that is
+short of 10 ps at SS or FF, as far as setup at SS allows, legalises them
+with every other cell locked and routes them incrementally.
+
+That stage found 4,345 endpoints short, added 4,403 cells and held back 4
+by setup, and left hold at +10.1 ps at SS and +1.8 ps at FF on global
+route parasitics. Setup after the tree reached only +9.1 ps against the
+25 ps asked, and global route read -69.2 ps at SS, again on the rst_n
+paths. R3 was stopped during detailed routing in favour of run R4, which
+also fixed the faults that R2's sign-off had found.
+
+8. Run R4
+=========
+
+Run R4 continued the same build from placement's repair, at commit
+57efe8b for the placement stages and 6c7c49f from the tree on, and made
+the fixes that R2's sign-off called for. Placement's repair splits every
+net to at most 20 loads, which took global route's setup at SS from
+-69.2 ps in R3 to -3.8 ps. scan_clk's entry is rebuilt like core_clk's
+and feeds the rx muxes from the middle of the die, and the gate copies are
+ICGx5. Its stage times are given below.
+
+===================  =======  ===================  =======
+Stage                Time     Stage                Time
+===================  =======  ===================  =======
+Repair, detailed     60 s     Detailed route       1,818 s
+placement, chains
+Tree                 60 s     Fill                 49 s
+Timing repair        240 s    Final                148 s
+Global route         591 s    GDS                  10 s
+===================  =======  ===================  =======
+
+Repair after the tree added 4,370 cells, 1,764 of them at the inbound
+pins, and the hold repair on global routes added 4,417 cells at 4,343
+endpoints and held back one by setup. Global route had no overflow at
+20.5% usage, and detailed routing ended with 0 violations and 836,040 um
+of wire. The block holds 74,093 cells, 18.2% of them SLVT, at 54.3%
+utilization with the macros.
+
+The sign-off command (commit 83ff92f's configuration, unchanged in what
+it reads since 6c7c49f) gave SIGNOFF FAIL, with slack and electrical
+failed and 25 checks passed. The items that failed are listed
+in signoff/pending. They are listed below by class.
+
+==========  ================================================================
+Class       Finding
+==========  ================================================================
+hold        -6.5 ps at FF on 19 func endpoints and -10.4 ps on 20 shift
+            endpoints, all into the window's data registers (data_q) from
+            the writer's write data or from scan_in[12]. These registers sit
+            on the latest gate clusters of the core_clk tree.
+outbound    out0_data[10] 0.2 ps short of setup at SS, the latest bit of
+            lane 0 at +44.2 ps of tx_fclk[0]
+electrical  5 pins in the writer at 331.3 ps of slew at SS against 320 ps
+==========  ================================================================
+
+Setup passed in both modes at every corner, and so did the clocks check
+(port skew and clock slew), which R2 had failed. DRC passed on the 130
+of 648 windows that the command drew, with 77,771 markers in 18 rules that
+stock blocks break too, and LVS, routing and placement passed. Static IR
+drop was 1.92% (13.5 mV) at TT with the supply fed at the 32 VDD and 21
+VSS bump points, and the power at TT was 92.1 mW, 62.9 mW of it the
+macros' (an estimate, on the typical-only SRAM view).
+
+The own checks on the same database gave the results below.
+
+::
+
+    FAIL  lane_skew SS: lane 0 +44.2/-21.9 ps, lane 1 +38.7/-24.8 ps, lane 2 +41.1/-21.0 ps, lane 3 +40.4/-26.5 ps
+    PASS  lane_skew FF: lane 0 +24.0/-14.0 ps, lane 1 +20.9/-15.3 ps, lane 2 +23.5/-12.6 ps, lane 3 +24.6/-17.9 ps
+    FAIL  clock_trees SS: core_clk insertion 450.4 ps over 350, core_clk skew 112.1 ps over 80
+    FAIL  clock_trees FF: core_clk skew 97.0 ps over 80
+    PASS  utilization_vt: SLVT 18.2 % of 74093 cells, limit 35.0 %; utilization 54.3 % with macros
+    SCAN SHIFT PASS 16 chains, 1361 cycles of scan_clk
+    XCHECK PASS reset of 16 cycles, no unknown control output
+
+R4's make signoff took 4,675 s from placement's repair, the sign-off
+command 1,453 s of it. The scan shift simulation ran on R4's routed
+netlist, and the four-state check on the RTL. The per-lane skew table and
+the clock tree report of R4 are kept in runs/ (r4_lane_skew.txt,
+r4_clock_trees.txt), and every bit's offset at both corners is written to
+build/checks/lane_skew_bits.txt by make signoff.
+
+The core_clk registers' mean arrival is 371.4 ps at SS and 248.2 ps at
+FF, and every rx_fclk tree meets its targets (115.3 to 130.5 ps latest,
+1.8 to 3.4 ps of skew over the capture flops at SS). The skew comes from a
+tail of late gate clusters by the macro row, up to 450.4 ps, which also
+carry the remaining hold misses. Placing those gate copies nearer their
+leaves, or feeding them a level higher, is the next change to the tree.
+The worst paths of each mode and corner are in runs/r4_worst_paths.txt.

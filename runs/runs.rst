@@ -79,9 +79,51 @@ area is the cell area without macros.
      - 0 (router)
      - 97,084
      - not read
+   * - R1 sign-off
+     - 9e2855f
+     - sign-off command, SIGNOFF FAIL
+     - -145.7 (SS)
+     - not read
+     - -18.4 (FF), -221.8 (shift)
+     - 0
+     - 0 (deck, 78,343 stock markers)
+     - 97,084
+     - 13,014
+   * - R2, make signoff
+     - 73355b4
+     - sign-off command, SIGNOFF FAIL
+     - -57.1 (SS)
+     - -510.8
+     - -52.7 (FF)
+     - 0
+     - 0 (deck)
+     - 67,561
+     - 10,859
+   * - R3
+     - 14d2941
+     - detailed route, stopped
+     - -69.2 (SS, global route)
+     - -1,090
+     - +1.8 (FF, global route)
+     - 0
+     - not routed
+     - not counted
+     - not read
+   * - R4
+     - 6c7c49f
+     - sign-off command, SIGNOFF FAIL (slack, electrical)
+     - -0.2 (SS, one outbound bit); registers met
+     - -0.2
+     - -6.5 (FF), -10.4 (shift)
+     - 0
+     - 0 (deck, 77,771 stock markers)
+     - 74,093
+     - 11,334
 
 2. Records
 ==========
 
 The records of these runs are in the Solan-RPB Placement Record and the
-Solan-RPB Routing Record.
+Solan-RPB Routing Record. The clock tree trials on the R1 placement are in
+the routing record, and the trials of the own checks in the Solan-RPB Own
+Checks Record.

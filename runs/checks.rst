@@ -1,0 +1,84 @@
+..  ===========================================================================
+..  checks.rst             Own checks and their failing trials
+..  ===========================================================================
+
+=============================
+Solan-RPB Own Checks Record
+=============================
+
+1. Checks
+=========
+
+The sign-off command does not measure every target of the requirements.
+The checks below cover the rest, and make signoff runs them after the
+command. Each ends with a PASS or FAIL line and fails when it cannot run
+(a missing file, a SPEF that leaves nets without parasitics, an SDC
+warning, an empty set of objects, a tool error or a time-out).
+
+=====================  ======================================================
+Check                  What it judges
+=====================  ======================================================
+lane_skew              every bit of every outbound lane against tx_fclk[i] at
+                       the pins, SS and FF, within +/-45 ps with the 1 ps
+                       tx_fclk uncertainty counted in, lane by lane
+clock_trees            core_clk insertion (latest register) and skew, each
+                       rx_fclk's insertion and skew over its capture flops,
+                       SS and FF
+utilization_vt         core utilization and the SLVT share of cells (at most
+                       35%)
+scan shift             a PRBS31 sequence through each of the 16 chains of the
+                       routed netlist in Icarus, checked at every scan_out
+                       with the chain's length and parity, and each flop's
+                       state against its place in the chain file
+four-state check       no control output unknown after the 16-cycle reset
+                       (Icarus, RTL)
+=====================  ======================================================
+
+2. Failing trials
+=================
+
+Each check was first run on a bad input and seen to fail, on the database
+of run R1 (commit 9e2855f). The trials are listed below.
+
+=====================  ===============================================  ===========================
+Check                  Bad input                                        Result
+=====================  ===============================================  ===========================
+lane_skew, FF          window tightened to 20 ps                        FAIL, bits outside on
+                                                                        every lane
+lane_skew, SS          SPEF cut in half                                 stopped, 53,484 nets
+                                                                        without parasitics
+lane_skew, SS          window asked to widen to 60 ps                   stays at 45 ps, FAIL
+clock_trees, FF        rx_fclk skew limit of 3 ps                       FAIL on all four lanes
+clock_trees, SS        SPEF missing                                     stopped
+clock_trees, FF        SDC copy with a misspelt port pattern            stopped on the warning
+utilization_vt         SLVT limit of 10%                                FAIL, 13.6%
+utilization_vt         database copy with 30,000 cells moved to SLVT    FAIL, 44.5%
+run.sh                 database missing                                 all five FAIL
+scan shift             netlist copy with one SI moved two flops back    FAIL, chain 7 shows
+                                                                        length 1104
+scan shift             chain file with two positions swapped            FAIL, 2 positions wrong
+scan shift             chain file header one longer                     FAIL, cannot parse
+scan shift             chain file missing one flop                      FAIL, flop on no chain
+scan shift             time limit of 20 s                               FAIL, time-out
+=====================  ===============================================  ===========================
+
+On the same database the good inputs gave the results below. The scan
+shift simulation passed on all 16 chains in 2 min 33 s. The target checks
+took 2 min 10 s.
+
+::
+
+    FAIL   lane_skew SS: lane 0 +37.5/-24.3 ps, lane 1 +44.0/-23.7 ps, lane 2 +42.4/-30.1 ps, lane 3 +47.6/-25.6 ps
+    PASS   lane_skew FF: lane 0 +22.4/-13.7 ps, lane 1 +25.6/-11.7 ps, lane 2 +22.8/-16.7 ps, lane 3 +22.7/-15.8 ps
+    FAIL   clock_trees SS: core_clk insertion 515.7 ps over 350, core_clk skew 139.6 ps over 80, rx_fclk0..3 insertion 185.8/175.9/170.4/174.0 ps over 150
+    FAIL   clock_trees FF: core_clk skew 90.6 ps over 80
+    PASS   utilization_vt: SLVT 13.6 % of 97084 cells, limit 35.0 %; utilization 57.0 % with macros, 32.8 % without
+
+3. Open points
+==============
+
+The SDC does not limit slew on clock paths, so no clock slew script is
+run. The sign-off command judges clock-pin slew against 60 ps at TT.
+The four-state check runs on the RTL, not on the routed netlist. The scan
+shift simulation runs only shift, with core_clk and rx_fclk held low, and
+does not check tx_fclk in shift.
