@@ -332,3 +332,7 @@ tail of late gate clusters by the macro row, up to 450.4 ps, which also
 carry the remaining hold misses. Placing those gate copies nearer their
 leaves, or feeding them a level higher, is the next change to the tree.
 The worst paths of each mode and corner are in runs/r4_worst_paths.txt.
+
+With the pending list of commit 65cac9d, a second full run of the command
+on R4's database (6 threads, 28 minutes) gave SIGNOFF OPEN: 26 checks
+passed, and slack and electrical failed only on listed items.

@@ -29,8 +29,11 @@ match, gate-level simulation, the bench, coverage and the mutants passed.
 Hold misses by up to 10.4 ps on 19 endpoints in func and 20 in shift,
 one outbound bit is 0.2 ps short of setup, five writer pins are 11 ps over
 the slew limit, and the core_clk tree misses its insertion and skew
-targets. Each of these stands in signoff/pending with its figure. DRC ran
-on a sample of 130 of the die's 648 windows, as the command draws them.
+targets. Each of these stands in signoff/pending with its figure, and a
+full run of the command on R4's database with the configuration and
+pending list of commit 65cac9d gave SIGNOFF OPEN (26 checks passed, slack
+and electrical open). DRC ran on a sample of 130 of the die's 648
+windows, as the command draws them.
 
 RTL freeze is declared with this status. The frozen RTL is that of
 commit f09845f, which set the elastic-buffer depth to 7. It has not
