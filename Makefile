@@ -18,11 +18,11 @@ all: test
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-include tests/xcheck/xcheck.mk
+include tests/cases/xcheck/xcheck.mk
 
 .PHONY: gray-pointer
 gray-pointer:
-	tests/gray_pointer/run.sh
+	tests/cases/gray_pointer/run.sh
 
 # ============================================================================
 # Flow stages
@@ -65,7 +65,7 @@ signoff: route
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	checks/run.sh $(FLOW_FINAL).odb $(FLOW_FINAL).spef || status=1; \
-	tests/scan_shift/run.sh $(FLOW_FINAL).v $(FLOW_REPORTS)/scan_chains.txt || status=1; \
+	tests/cases/scan_shift/run.sh $(FLOW_FINAL).v $(FLOW_REPORTS)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status

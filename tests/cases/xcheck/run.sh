@@ -4,7 +4,7 @@
 # ============================================================================
 
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/xcheck}
 mkdir -p "$build" || exit 1
 

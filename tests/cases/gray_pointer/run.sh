@@ -4,7 +4,7 @@
 # ============================================================================
 
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/gray_pointer}
 mkdir -p "$build"

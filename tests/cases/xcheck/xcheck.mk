@@ -4,4 +4,4 @@
 
 .PHONY: xcheck
 xcheck:
-	tests/xcheck/run.sh
+	tests/cases/xcheck/run.sh

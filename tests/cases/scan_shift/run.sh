@@ -4,7 +4,7 @@
 # ============================================================================
 
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+root=$(cd "$here/../../.." && pwd)
 
 netlist=${1:-${NETLIST:-$root/build/flow/results/asap7/solan_rpb/base/6_final.v}}
 chains=${2:-${CHAINS:-$root/build/flow/reports/asap7/solan_rpb/base/scan_chains.txt}}
