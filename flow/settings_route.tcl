@@ -19,6 +19,13 @@ set cts(entry_buffer)        BUFx16f_ASAP7_75t_SL
 set cts(entry_stages)        2
 set cts(trunk_span)          70
 set cts(gate)                ICGx5_ASAP7_75t_SL
+
+# On run R7's placement wires the 8 gate copies that run R8's ECO stage
+# enlarged read 48.1 to 55.7 ps of clock slew at SS at their farthest
+# register, against 60.3 to 73.6 ps once extracted. The bound sits below
+# the lowest of them, and 120 of the 782 gates read over it.
+set cts(gate_slew)           47
+set cts(gate_strong)         ICGx8DC_ASAP7_75t_SL
 set cts(gate_cluster)        30
 set cts(free_buffer)         BUFx4f_ASAP7_75t_L
 set cts(free_cluster)        30
@@ -124,7 +131,9 @@ set eco(route_attempts)      4
 set eco(scan_port_cells)     4
 
 # A gate copy whose farthest register sees more than eco(clock_slew) at SS
-# takes the strongest gate. Sign-off judges clock slew at TT, which read
-# 0.85 of SS on the gate nets of run R5.
+# once extracted takes the strongest gate. Sign-off judges clock slew at
+# TT, which read 0.85 of SS on the gate nets of run R5. Since the
+# tree stage sizes the gates, this step is a backstop that should find
+# nothing.
 set eco(clock_slew)          60
 set eco(gate_upsize)         ICGx8DC_ASAP7_75t_SL

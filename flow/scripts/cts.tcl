@@ -603,10 +603,47 @@ detailed_placement -max_displacement $cts(displacement)
 check_placement -verbose
 
 # ============================================================================
+# Clock gate strength
+# ============================================================================
+
+# A gate copy drives up to 30 registers within 40 um. In run R8 the ECO
+# stage gave the strongest gate to the 8 copies whose farthest register saw
+# over 60 ps of clock slew at SS once extracted, and the moved gates' new
+# wires left 4 scan hops 2.5 ps short of hold at FF. In run R9 the global
+# route stage enlarged 81 copies instead, and the new route of one
+# moved gate's net wound 45 um over M2 to M4 to a register 8 um away, 60.1
+# ps of clock slew at TT. The strength is therefore chosen here, before any
+# route. Each gate copy whose farthest register sees more than
+# cts(gate_slew) at SS on placement wires takes cts(gate_strong).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set strong_master [$db findMaster $cts(gate_strong)]
+set strong 0
+foreach cell [get_cells -hierarchical *] {
+  if {![string match ICG* [get_property $cell ref_name]] || [get_property $cell ref_name] eq $cts(gate_strong)} {
+    continue
+  }
+  set net   [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > $cts(gate_slew)} {
+    [sta::sta_to_db_inst $cell] swapMaster $strong_master
+    incr strong
+  }
+}
+detailed_placement -max_displacement $cts(displacement)
+check_placement -verbose
+utl::info FLW 88 "Clock gates: $strong of [expr {[llength $gates] + $copies}] take $cts(gate_strong)."
+
+# ============================================================================
 # Tree figures
 # ============================================================================
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 utl::redirectFileBegin $reports/4_1_cts_clocks.rpt
 report_clock_skew

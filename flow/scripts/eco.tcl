@@ -164,10 +164,10 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     # Clock gates
     # ============================================================================
 
-    # A gate copy drives up to 30 registers within 40 um, and in run R5 the one
-    # with the longest net gave 62.6 ps of clock slew at TT against sign-off's
-    # 60 ps. Each gate copy whose farthest register sees more than
-    # eco(clock_slew) at SS takes the strongest gate, of the same pins.
+    # The tree stage gives the strongest gate to every gate copy over its
+    # slew bound on placement wires. A copy that extraction still puts over
+    # eco(clock_slew) at SS at its farthest register takes the strongest
+    # gate here, of the same pins, and the stage logs it.
     set gate_master [[ord::get_db] findMaster $eco(gate_upsize)]
     foreach cell [get_cells -hierarchical *] {
       if {![string match ICG* [get_property $cell ref_name]] || [get_property $cell ref_name] eq $eco(gate_upsize)} {
