@@ -606,15 +606,9 @@ check_placement -verbose
 # Clock gate strength
 # ============================================================================
 
-# A gate copy drives up to 30 registers within 40 um. In run R8 the ECO
-# stage gave the strongest gate to the 8 copies whose farthest register saw
-# over 60 ps of clock slew at SS once extracted, and the moved gates' new
-# wires left 4 scan hops 2.5 ps short of hold at FF. In run R9 the global
-# route stage enlarged 81 copies instead, and the new route of one
-# moved gate's net wound 45 um over M2 to M4 to a register 8 um away, 60.1
-# ps of clock slew at TT. The strength is therefore chosen here, before any
-# route. Each gate copy whose farthest register sees more than
-# cts(gate_slew) at SS on placement wires takes cts(gate_strong).
+# Gate copies over cts(gate_slew) at SS on placement wires take
+# cts(gate_strong) here, before any route. Enlarged after routing, they
+# moved once hold was mended (run R8) or got long detours (run R9).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set strong_master [$db findMaster $cts(gate_strong)]
