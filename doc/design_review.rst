@@ -24,12 +24,15 @@ added to this table.
 2. Status
 =========
 
-Every bench run named below passed on the RTL of the commit that set the
-elastic-buffer depth to 7, and the protocol model passed with the results
-in the Solan-RPB Protocol Model. Runs on the layout and the netlists are
-those of the Solan-RPB Routing Record, and rows whose cover is not run
-yet say "not run". Bench runs are named by their plusargs, and
-model checks by their make target.
+The results below are those of run R11, the release run (Solan-RPB
+Closure Record, section 12). Its sign-off command ran every bench run
+named below on the RTL and, from four start states each, on the
+synthesized and routed netlists, and judged timing on the routed layout
+with extracted parasitics. The Gray pointer test and the floorplan check
+run in make test. The protocol model is run outside CI and sign-off
+(make model), and its results are those of the Solan-RPB Protocol Model.
+Bench runs are named by their plusargs, and model checks by their make
+target.
 
 3. Findings
 ===========
@@ -57,7 +60,7 @@ The findings, their fixes and the runs that cover them are listed below.
        Interface Specification, section 9.
      - test=latency, every conflict-free request at both rx phase extremes
        (bench_max_read_latency_cycles)
-     - passed on RTL, worst 8 cycles
+     - passed in R11 on RTL and both netlists, worst 8 cycles
    * - R2
      - Under a two-CTU wavefront, rows r-1 and r+1 run 64 columns apart
        against a 16-column window. Producer r-1 stalls at F+15, rows r and
@@ -69,7 +72,8 @@ The findings, their fixes and the runs that cover them are listed below.
        Notes, section 10.1, put it to the block owner.
      - protocol model (make model) with the cores' wavefront dependency,
        test=deadlock
-     - model counterexample shown, and bench stall shown and released
+     - model counterexample shown (Solan-RPB Protocol Model), and bench
+       stall shown and released in R11
    * - R3
      - Core 2 queued a 5x5 read of columns 10 to 14 behind an 8x8 burst and
        sent floor 15. Applied at once, the floor let producer 1 write column
@@ -78,7 +82,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - A consumer marker takes effect only once every earlier request of its
        lane has been issued. It never waits behind a unit.
      - test=order
-     - passed on RTL
+     - passed in R11 on RTL and both netlists
    * - R4
      - A producer marker counted column 50 as passed while its unit still
        waited at a busy bank. A waiting read then returned column 34's data
@@ -87,7 +91,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - Progress counts only once every earlier write of that producer has
        reached every target bank.
      - test=order, protocol model (make model)
-     - passed on RTL and in the model
+     - passed in R11 on RTL and both netlists, and in the model
    * - R5
      - At E = 12 a plain Gray count over 0 to 23 wrapped from 11100 to
        00000, three bits at once, so the synchronizer could capture an
@@ -97,7 +101,8 @@ The findings, their fixes and the runs that cover them are listed below.
        Gray code, one bit a step at the wrap too, for every E from 6 to 12.
      - test=eb_wrap at the chosen E with the rx phase swept across the wrap,
        and the Gray pointer test of every E from 6 to 12
-     - passed on RTL at E = 7, and pointer check passed for E = 6 to 12
+     - passed in R11 at E = 7, and the Gray pointer test passed for E = 6
+       to 12
    * - R6
      - A configuration sent in the first cycle after reset was lost in the
        rx reset, and no lane was ever granted credits. A configuration behind
@@ -109,7 +114,7 @@ The findings, their fixes and the runs that cover them are listed below.
        Credits are granted only after that. rst_n resets the cores' link
        state too.
      - test=config, test=reset, test=reset_min
-     - passed on RTL
+     - passed in R11 on RTL and both netlists
    * - R7
      - A 342 um macro row fits a 2:1 outline at 52% only with 8,070 um2 of
        cells, against an estimate of about 7,100 um2.
@@ -119,8 +124,8 @@ The findings, their fixes and the runs that cover them are listed below.
        before the outline is frozen.
      - floorplan check in CI at the first placement, and the outline check
        at RTL freeze
-     - floorplan check passed at placement, and RTL freeze declared on the
-       RTL of commit f09845f, with this outline
+     - floorplan check passed at placement, and the outline goal
+       (die_area_um2) passed in R11 on the RTL of commit f09845f
    * - R8
      - With 50 ps minimum input delay and 150 ps of rx_fclk insertion, hold
        slack was about -90 ps at SS and -35 ps at FF on all 384 inbound
@@ -129,7 +134,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - About 100 ps of hold delay a bit, roughly 1,500 buffers, is placed
        beside the inbound pins.
      - sign-off timing, hold on in<i>_* at SS and FF
-     - passed in run R4, with 1,764 buffers at the inbound pins
+     - passed in R11 at SS, TT and FF, with 1,983 buffers at the
+       inbound pins
    * - R9
      - With 30 and 8 ps of uncertainty on tx_fclk the window shrank to -37 to
        +15 ps, which left 1.5 ps for launch-row skew at SS.
@@ -142,16 +148,15 @@ The findings, their fixes and the runs that cover them are listed below.
        held within +/-10 ps.
      - per-lane skew table at SS and FF, and the outbound port checks of
        sign-off
-     - In run R4 every bit is inside at FF, and 1,055 of 1,056 at SS.
-       out0_data[10] is at +44.2 ps, 0.2 ps outside with the 1 ps
-       uncertainty. Launch-row skew is 8.4 to 11.9 ps at SS.
+     - In R11 every bit is inside at SS and FF, at most +34.8 / -35.6 ps at SS
+       and +17.5 / -25.6 ps at FF. Launch-row skew is 6.6 to 9.2 ps at SS.
    * - R10
      - Core 1 on row 5 (unit rows 72 to 103) asked for row 106. A 5-bit row
        aliased it to row 74, and 25 wrong words returned with err clear.
      - minor
      - The start row and column carry 7 bits.
      - test=errors, requests above and below the window
-     - passed on RTL
+     - passed in R11 on RTL and both netlists
    * - R11
      - test_mode falling in core_clk's high phase gave every flop a short
        pulse.
@@ -169,8 +174,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - The project's own macro model, in which a write replaces the word.
        The read data register loads only in the cycle after a read.
      - every bench run, on RTL and on the netlists in sign-off
-     - passed on RTL, and in sign-off's gate-level runs on the synthesized
-       and routed netlists of run R1
+     - passed in every bench run of R11, on RTL and both netlists
    * - R13
      - Choosing E by cell count read as padding, and E = 6 failed if the
        write side acted on its late view of the read pointer.
@@ -180,7 +184,7 @@ The findings, their fixes and the runs that cover them are listed below.
        4 entries. The Solan-RPB Interface Specification, section 10, states
        the wander tolerated at the chosen E.
      - test=eb_wrap, with phase wander up to E - 4 cycles
-     - passed on RTL at E = 7 (wander 3 cycles)
+     - passed in R11 at E = 7 (wander 3 cycles)
    * - S1
      - Units that a producer sent before the next core had entered row r+1
        never reached that core's window.
@@ -189,7 +193,7 @@ The findings, their fixes and the runs that cover them are listed below.
        has announced the picture and row that it needs, is written once its
        column is below F+16, and is dropped once the consumer is later.
      - test=traffic, test=order, test=picture
-     - passed on RTL
+     - passed in R11 on RTL and both netlists
    * - S2
      - Progress carried no picture number, so a producer's progress on one
        picture could release a read of another.
@@ -198,7 +202,7 @@ The findings, their fixes and the runs that cover them are listed below.
        are ordered by picture, row and column. The cores stay within three
        pictures of each other.
      - test=picture
-     - passed on RTL
+     - passed in R11 on RTL and both netlists
    * - S3
      - A configuration packet sent after start-up could hang the block or
        take effect late.
@@ -207,7 +211,7 @@ The findings, their fixes and the runs that cover them are listed below.
        later one is discarded and its credit handed back, and a change needs
        rst_n.
      - test=config
-     - passed on RTL
+     - passed in R11 on RTL and both netlists
    * - S4
      - A fetch 128 units from the window aliased into it through the 7-bit
        start coordinates.
@@ -216,7 +220,7 @@ The findings, their fixes and the runs that cover them are listed below.
        sends every fetch starting more than 48 units outside its window to
        the frame store, which the bench's core model asserts.
      - test=errors
-     - passed on RTL
+     - passed in R11 on RTL and both netlists
    * - S5
      - Lane 0's one start-up credit could be lost while core 0's link was
        still in reset, and the block never started.
@@ -225,4 +229,4 @@ The findings, their fixes and the runs that cover them are listed below.
        it since reset. The core repeats its first marker until it receives a
        credit.
      - test=startup, test=reset_min
-     - passed on RTL
+     - passed in R11 on RTL and both netlists

@@ -19,9 +19,10 @@ The ports and every rule seen at them are defined in the Solan-RPB
 Interface Specification. The floorplan, clocking and test structure are
 described in the Solan-RPB Design Specification.
 
-The block is not signed off. Its current figures are those of run R4, the
-latest routed run, and are collected in section 2.3. Each item that is
-still open stands in the sign-off pending list with its figure.
+The views and figures in these notes are those of run R11, make signoff
+in one go from a fresh clone of the release commit, whose sign-off command
+gave SIGNOFF PASS (section 2.3). Each item that is still open stands in the
+sign-off pending list with its figure.
 
 2. Hand-off views
 =================
@@ -32,8 +33,10 @@ still open stands in the sign-off pending list with its figure.
 The make target ``views`` builds the hand-off views into build/views from
 the routed database, and ``make views-check`` compares the timing models
 with flat timing of the routed block (Solan-RPB Hand-off Views Record).
-``make signoff`` runs both. The LEF and the two Liberty models are committed under views/ together with their
-generator, while the netlists, GDS and SPEF are built and not committed.
+``make signoff`` runs both. The LEF, the two Liberty models and the pin
+file are committed under views/ from the release run, and the sign-off
+command holds them equal to the rebuilt ones. The netlists, GDS and SPEF
+are built and not committed.
 The views are listed below.
 
 ============  ==========================  ====================================
@@ -52,9 +55,9 @@ SDC           build/views                 boundary constraints of the func
                                           mode and corner
 Liberty, SS   views/solan_rpb_ss.lib      timing model of the func mode at SS
 Liberty, FF   views/solan_rpb_ff.lib      timing model of the func mode at FF
-Pin file      build/views/solan_rpb.pins  edge, group, order, layer and
+Pin file      views/solan_rpb.pins        edge, group, order, layer and
                                           position of every pin
-Skew table    written by make signoff     offset of every outbound bit from
+Skew table    runs/r11_lane_skew.txt      offset of every outbound bit from
                                           tx_fclk[i], lane by lane, SS and FF
 ============  ==========================  ====================================
 
@@ -101,40 +104,45 @@ The pin file is written by flow/pins/pin_order.py (``make pin-order``).
 The flow's pin stage places the pins from it and stops if it lists a pin
 that the netlist does not have or leaves one out. The skew table is
 written by the lane skew check of ``make signoff`` from the routed
-database and its extracted parasitics, one corner at a time. The table of run R4 is kept with the run
+database and its extracted parasitics, one corner at a time. The table of
+run R11, every bit of every lane at SS and FF, is kept with the run
 records.
 
-2.3 Current figures
+2.3 Release figures
 -------------------
 
-The current figures of the block are given below. All of them come from
-run R4 and were measured on its routed database by the sign-off command or
-by the project's own checks. The figures that rest on the SRAM's
-typical-only view are estimates. A later run will replace this table.
+The figures of the released block are given below. All of them come from
+run R11 and were measured on its routed database by the sign-off command
+or by the project's own checks. The figures that rest on the SRAM's
+typical-only view are estimates.
 
 ================================  ==============================================  ============
-Item                              Run R4                                          Check
+Item                              Run R11                                         Check
 ================================  ==============================================  ============
-Setup, func and shift             met at SS, TT and FF, except out0_data[10],     sign-off
-                                  0.2 ps short at SS
-Hold, func                        -6.5 ps at FF on 19 endpoints inside the        sign-off
-                                  block, the window data registers
-Hold, shift                       -10.4 ps at FF on 20 endpoints, scan_in[12]     sign-off
-                                  to its chain's first flop among them
+Setup, func                       +9.2 ps at SS (out0_data[10]), registers        sign-off
+                                  +13.8 ps, met at TT and FF
+Hold, func and shift              +5.0 ps at FF, met at SS and TT                 sign-off
 Inbound lanes                     setup and hold met on every inbound bit         sign-off
-Lane 0 offsets                    SS +44.2 / -21.9 ps, FF +24.0 / -14.0 ps        lane skew
-Lane 1 offsets                    SS +38.7 / -24.8 ps, FF +20.9 / -15.3 ps        lane skew
-Lane 2 offsets                    SS +41.1 / -21.0 ps, FF +23.5 / -12.6 ps        lane skew
-Lane 3 offsets                    SS +40.4 / -26.5 ps, FF +24.6 / -17.9 ps        lane skew
-core_clk registers, SS            mean 371.4 ps, latest 450.4 ps, skew 112.1 ps   clock trees
-core_clk registers, FF            mean 248.2 ps, latest 321.0 ps, skew 97.0 ps    clock trees
+Lane 0 offsets                    SS +34.8 / -31.5 ps, FF +17.3 / -20.1 ps        lane skew
+Lane 1 offsets                    SS +30.7 / -35.6 ps, FF +13.7 / -22.6 ps        lane skew
+Lane 2 offsets                    SS +34.8 / -30.8 ps, FF +17.5 / -19.9 ps        lane skew
+Lane 3 offsets                    SS +27.7 / -33.4 ps, FF +9.5 / -25.6 ps         lane skew
+core_clk registers, SS            mean 290.0 ps, latest sink 311.9 ps,            clock trees
+                                  skew 48.3 ps
+core_clk registers, FF            mean 196.4 ps, latest sink 211.8 ps,            clock trees
+                                  skew 34.3 ps
+rx_fclk trees, SS                 latest sink 121.6 to 143.9 ps, capture flop     clock trees
+                                  skew 3.5 to 12.3 ps
 Scan chains 0 to 3                776 flops each, not inverted                    chain report
 Scan chains 4 and 10              1,104 flops each, not inverted                  chain report
 Scan chains 5 to 9 and 11 to 15   1,105 flops each, inverted                      chain report
 Scan shift                        every chain of the routed netlist passed        scan shift
-Slew                              5 writer pins at 331.3 ps against 320 ps at SS  sign-off
-Static IR drop                    1.92% (13.5 mV) at TT, estimate                 sign-off
-Power                             92.1 mW at TT, 62.9 mW of it in the macros,     sign-off
+Slew and capacitance              met at every corner, worst slew 312.3 ps        sign-off
+                                  against 320 ps at SS
+Clock slew                        56.2 ps at TT against 60 ps                     sign-off
+Static IR drop                    1.67% (11.7 mV) on VDD and 1.80% (12.6 mV)     sign-off
+                                  on VSS at TT, estimate
+Power                             89.7 mW at TT, 62.9 mW of it in the macros,     sign-off
                                   estimate
 ================================  ==============================================  ============
 
@@ -285,7 +293,8 @@ The SoC times each lane against its own forwarded clock as follows.
    a model scales the path that data and tx_fclk[i] share and gives no
    credit for it, and in run R4 it made every lane fail at SS. The models
    keep one delay per arc, so even without derates they read a lane's
-   window up to 8.3 ps (SS) and 5.5 ps (FF) narrower than flat timing. The
+   window up to 9.3 ps (SS) and 5.3 ps (FF) narrower than flat timing in
+   run R11. The
    per-lane skew table remains the lane's figure.
 
 Since every bit switches close to the rising edge of tx_fclk[i], core i
@@ -368,7 +377,7 @@ core_clk flops, so no chain crosses a clock domain. The scan flop (SDFH)
 has only an inverted output, so every hop of a chain inverts, and a chain
 of odd length shows its scan_in pattern inverted at scan_out. The pattern
 tool must therefore take each chain's inversion from the scan chain
-report. The lengths of run R4 are given in section 2.3.
+report. The lengths of run R11 are given in section 2.3.
 
 A pattern is shifted in the following sequence.
 

@@ -287,8 +287,8 @@ is frozen.
 The synthesis at E = 7 gave 9,789 um2 of cells after the scan-flop swap.
 The outline is therefore 358.56 by 179.28 um, with a core of 354.24 by
 174.96 um, each lane segment is 88.56 um, and the row fits with 24.24 um
-to spare (Solan-RPB Runs, run P2). The outline is final only at RTL
-freeze.
+to spare (Solan-RPB Runs, run P2). The outline was frozen at RTL freeze
+and is held by the sign-off command as a goal on the die area.
 
 7.2 Macro row
 -------------
@@ -365,6 +365,13 @@ levels and each rx_fclk tree two. The stock tree builder instead took the
 gate copies for macros and clustered them over up to 168 um, which left
 the registers behind the far gates 80 ps after the rest.
 
+Every gate copy is an SLVT ICGx5 unless its farthest register sees more
+than 47 ps of clock slew at SS on placement wires once the tree is placed.
+Such a copy takes the SLVT ICGx8DC, before any route, so that every later
+stage times and routes the final gate. The bound sits below the lowest
+placement figure of the gates whose extracted slew exceeded 60 ps at SS in
+run R8. Sign-off limits clock slew to 60 ps at TT.
+
 The core clock mux is placed beside the west core_clk pin, so that it
 switches on the pin's own edge. A trunk of BUFx16f, the first beside the
 mux and one every 70 um, carries the clock to the root buffer at the
@@ -376,8 +383,8 @@ logic, with the root buffer beside it.
 The eight SRAM clock pins are clocked ahead of the registers on purpose.
 Each SRAM has a buffer beside its clock pin that stands beside a level-2
 tree buffer, so the SRAM clock arrives about one gate delay before the
-registers around it (34.5 ps before their mean at SS and 19.4 ps at FF in
-run R5). This is a scheduled offset.
+registers around it (34.1 ps before their mean at SS and 19.1 ps at FF in
+run R11). This is a scheduled offset.
 It gives the read path, whose data leave the SRAM late in the cycle and
 close into a register in the same cycle, that much more time. It takes the
 same amount from the setup of the SRAM's inputs, which leave registers at
@@ -385,6 +392,21 @@ the start of the cycle and have most of it to spare. It adds the same
 amount to the hold of the SRAM's inputs, which the macro's model asks for
 on every pin. The offset is taken as scheduled in the clock tree check,
 which counts the SRAM clock pins for insertion but not for register skew.
+
+The trees of run R11 gave the figures below, from its extracted
+parasitics. Insertion is that of the latest sink, and skew is over the
+registers for core_clk and over the capture flops for rx_fclk[i].
+
+===========  =========  ===========  ========  ===========  ========
+Tree         Target,    Insertion,   Skew,     Insertion,   Skew,
+             ps         SS           SS        FF           FF
+===========  =========  ===========  ========  ===========  ========
+core_clk     350 / 80   311.9 ps     48.3 ps   211.8 ps     34.3 ps
+rx_fclk[0]   150 / 30   143.9 ps     12.3 ps   94.0 ps      8.8 ps
+rx_fclk[1]   150 / 30   121.6 ps     3.5 ps    79.2 ps      3.3 ps
+rx_fclk[2]   150 / 30   128.6 ps     7.5 ps    79.7 ps      6.0 ps
+rx_fclk[3]   150 / 30   133.7 ps     5.9 ps    85.5 ps      4.5 ps
+===========  =========  ===========  ========  ===========  ========
 
 8.2 Forwarded clocks
 --------------------
@@ -417,7 +439,12 @@ Matching error and pin wire                  20.5 ps
 Total, the window at the pins                45 ps
 ===========================================  =========
 
-The per-lane skew table at SS and FF reports the result lane by lane.
+The per-lane skew table at SS and FF reports the result lane by lane. In
+run R11 every bit of every lane lies within +34.8 / -35.6 ps of its
+tx_fclk at SS and within +17.5 / -25.6 ps at FF, and the launch flops of
+a lane spread over 6.6 to 9.2 ps at SS. The forwarding delay of lanes 0
+to 2 is an SLVT HB2xp67 and that of lane 3 a BUFx2, each chosen from the
+lane's measured arrivals.
 
 9. Inbound hold
 ===============
@@ -430,10 +457,10 @@ roughly 1,500 buffers placed beside the inbound pins. Setup has room for
 it. With 450 ps maximum input delay, the 100 ps of buffers, 150 ps of
 insertion and 30 ps of uncertainty, about 570 ps remain before the flop's
 setup time and OCV are taken off. The buffers serve timing only and are
-not counted as logic cells. In run R4 the repair after the tree placed
-1,764 buffers on the inbound paths, with the capture flops clocked 115 to
-131 ps after their pin at SS, and hold and setup passed on every inbound
-bit.
+not counted as logic cells. In run R11 the repair after the tree placed
+1,983 buffers on the inbound paths, with the capture flops clocked 118 to
+144 ps after their pin at SS, and hold and setup passed on every inbound
+bit at SS, TT and FF.
 
 10. Power grid
 ==============
@@ -458,6 +485,12 @@ which gives 32 VDD and 21 VSS bumps. A bump joins the nearest M9 strap of
 its rail under a 16 um pad and feeds it at three points along the pad. The
 flow writes these points into the sign-off configuration from the power
 grid database (make power-sources).
+
+In run R11 the sign-off command found a static drop of 1.67% (11.7 mV) on
+VDD and 1.80% (12.6 mV) on VSS at TT, both at a core_clk tree buffer near
+the middle of the die. The block drew 89.7 mW at TT on the sustained
+workload, 62.9 mW of it in the macros and 6.5 mW in the clock network.
+Both figures rest on the SRAM's typical-only view and are estimates.
 
 11. Cell budget
 ===============
@@ -486,6 +519,11 @@ cells. Trial syntheses gave 56,118 cells at E = 6, 55,190 at E = 7 and
 cells than the eight-way one. E is therefore 7, and the design stays about
 3,200 cells (6%) above the plan. Beyond that the design is neither padded
 nor cut. The inbound hold buffers of section 9 are not part of the count.
+
+The routed block of run R11 holds 72,290 cells in 11,206 um2, 54.5% of the
+core with the macros. Beyond the 58,708 cells of synthesis these are the
+tap cells, the clock trees with their 686 gate copies, the repair and hold
+buffers, and the ECO stage's cells. 19.0% of the cells are SLVT.
 
 12. Forward progress
 ====================

@@ -399,3 +399,148 @@ database. R7's commit listed no [[rebuilt]] view, so R8 did not judge
 them; the next run does. The next run is make signoff in one go from a
 clean clone, with the hold of the enlarged gates' neighbours read after
 their routing.
+
+10. Run R9, the gate strength chosen on global routes
+=====================================================
+
+R8's four hold misses sat beside gates that the ECO stage had enlarged
+after hold was read. Run R9 moved the choice to the global route stage,
+ahead of its hold repair. There every gate copy whose farthest register
+read more than 54 ps of clock slew at SS on global route wires took
+ICGx8DC, the enlarged gates were legalised with every other cell locked,
+and their nets were routed again before hold was read. The bound came from
+R7's global routes, on which R8's eight enlarged gates read 55.6 to 65.7
+ps. R9 ran make signoff in a clone of commit 038e81d with the change, on
+the stages of R7 up to the scan chains, from the tree onward.
+
+The global route stage enlarged 81 gate copies, and the ECO stage found
+none to enlarge. Hold and setup passed at every corner (setup +9.2 ps at
+SS, hold +1.6 ps at FF), and the two hold rows of signoff/pending had
+nothing left under them. The clocks check failed on one pin:
+
+::
+
+    fail slew/func/TT: 60.059 ps (at most 60), g_lane[3].u_elastic_buffer/g_entry[2].entry[2]$_DFF_P_/CLK;
+         1 of 16362 pins over
+
+Its gate, copy 1 of lane 3's entry 2, had moved 3 um as an ICGx8DC, and
+the new route of its net wound about 45 um over M2 to M4, first east and
+south and then back west and north, to a register 8 um west of the gate.
+The gate's own output slew fell from 38.8 to 23.7 ps at TT, while the
+wire took the register's from 43.9 to 60.1 ps. The ECO stage's own slew
+step does not resize a gate that is already the strongest. Every own check
+passed on R9: the lanes within +34.8/-33.5 ps at SS and +19.4/-20.2 ps at
+FF, core_clk 310.6 ps insertion and 43.1 ps register skew at SS, SLVT
+19.0% of 72,139 cells.
+
+The gate strength is therefore chosen in the tree stage, before any route,
+on placement wires. Each gate copy whose farthest register reads more than
+47 ps at SS there takes ICGx8DC. On R7's placement wires R8's eight
+enlarged gates read 48.1 to 55.7 ps, and 120 of the 782 gates read over
+47 ps.
+
+11. Run R10, the gate strength chosen in the tree stage
+=======================================================
+
+Run R10 ran make signoff with the flow of commit f72e64b in a clone of
+commit 038e81d, on R7's stages up to the scan chains, from the tree
+onward. The tree stage gave ICGx8DC to 120 of the 782 gate copies, and
+the ECO stage found none to enlarge. Every check of the sign-off command
+passed except rebuilt, since the clone still held R8's timing models,
+and every own script passed. Its SS and FF timing models were then
+committed (commit f47d25f).
+
+The figures of R10 and R11 are the same (section 12), so they are given
+once there. The table below sets the closure's steps side by side.
+
+==========================================  ==========  ==================  ==================  ==================
+Figure                                      Target      R8                  R9                  R10 and R11
+==========================================  ==========  ==================  ==================  ==================
+Gates enlarged, stage                                   8, ECO              81, global route    120, tree
+Setup, func, SS                             0           +1.5 ps             +9.2 ps             +9.2 ps
+Hold, func and shift, FF                    0           -2.5 ps             +1.6 ps             +5.0 ps
+Clock slew, TT                              60 ps       48.4 ps             60.1 ps             56.2 ps
+core_clk insertion, all sinks, SS           350 ps      310.4 ps            310.6 ps            311.9 ps
+core_clk register skew, SS                  80 ps       43.1 ps             43.1 ps             48.3 ps
+Cells                                                   71,294              72,139              72,290
+==========================================  ==========  ==================  ==================  ==================
+
+12. Run R11, the release run
+============================
+
+Run R11 was ``make signoff`` in a fresh clone of commit f47d25f, with an
+empty build folder, on 8 threads, in one go. It took 5,790 s (1 h 36 min)
+and gave SIGNOFF PASS, with make signoff's exit status 0. ``signoff run
+signoff/solan_rpb.toml --release`` then ran on its results and gave
+SIGNOFF PASS, with 30 checks passed, in 1,276 s. Its record check
+held runs/signoff.csv, written by the --record of make signoff, to the
+release run's figures. The clone sat beside
+the locked limits, so the sign-off command's lock check compared them.
+
+The files of R11 that were compared with R10's were equal byte for byte:
+the synthesized netlist and the databases after the power grid, detailed
+placement, timing repair, fill and the final stage, the skew table and
+the views check report. The rebuilt check held the committed LEF, Liberty
+models and pin file, which came from R10, to R11's. The stages took the times
+below.
+
+===================  =======  ===================  =======
+Stage                Time     Stage                Time
+===================  =======  ===================  =======
+Synthesis            63 s     Tree                 32 s
+Scan, floorplan,     105 s    Timing repair        145 s
+pins, taps, grid
+Global placement     499 s    Global route         520 s
+Repair, detailed     43 s     Detailed route       1,440 s
+placement, chains
+Fill                 42 s     ECO                  962 s
+Final                138 s    GDS                  11 s
+Views                108 s    Sign-off command     1,294 s
+Own checks, scan     236 s    Views check          153 s
+shift, four-state
+===================  =======  ===================  =======
+
+The sign-off command's last lines were these.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 261 s
+    PASS  clocks       22 of 22 items passed, 769 s
+    PASS  drc          3 of 3 items passed, 1292 s
+    SIGNOFF PASS solan_rpb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every own script passed, with the lines below.
+
+::
+
+    PASS lane_skew SS: lane 0 +34.8/-31.5 ps, lane 1 +30.7/-35.6 ps, lane 2 +34.8/-30.8 ps, lane 3 +27.7/-33.4 ps
+    PASS lane_skew FF: lane 0 +17.3/-20.1 ps, lane 1 +13.7/-22.6 ps, lane 2 +17.5/-19.9 ps, lane 3 +9.5/-25.6 ps
+    PASS clock_trees SS: every insertion and skew target met
+    PASS clock_trees FF: every insertion and skew target met
+    PASS utilization_vt: SLVT 19.0 % of 72290 cells, limit 35.0 %; utilization 54.1 % with macros, 28.3 % without
+    SCAN SHIFT PASS 16 chains, 1361 cycles of scan_clk
+    XCHECK PASS reset of 16 cycles, no unknown control output
+    PASS views_check: every judged figure within 10.0 ps, the largest +5.70 ps (scan_in[14], setup@core_clk at SS)
+
+The figures of R11 are those of the README's targets table and the
+Solan-RPB Integration Notes, section 2.3. The per-lane skew table of every
+bit is runs/r11_lane_skew.txt, and the clock tree report
+runs/r11_clock_trees.txt.
+
+The following items were not run or stay open.
+
+* The forwarded clocks' 1 ps of uncertainty is the specification's rule
+  for review R9's reason, and stands as a question to the block owner in
+  signoff/pending (limits_tx_fclk_uncertainty).
+* The DRC deck ran on 130 of the die's 648 windows, which the sign-off
+  command draws, and 78,637 markers in 18 rules that stock blocks break
+  too were not judged.
+* The SRAM's timing and power views are typical only, so every figure
+  that involves the macros is an estimate.
+* The four-state check runs on the RTL only.
+* The sign-off command's RTL equivalence compared the routed netlist with
+  scan_en and test_mode low, left the 16 scan_out ports out, and rested
+  112 of 52,284 compare points on 20,000 random cycles instead of a
+  proof.

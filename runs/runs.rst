@@ -159,6 +159,36 @@ area is the cell area without macros.
      - 0 (deck, 78,077 stock markers)
      - 71,294
      - 11,091
+   * - R9
+     - 82c57cf with the gate strength chosen on global routes (not committed, Solan-RPB Closure Record, section 10)
+     - make signoff from the tree stage on R7's placement; sign-off command SIGNOFF FAIL (clock slew 60.06 ps at TT on one pin, the two stale pending rows, views); own checks all passed
+     - +9.2 (SS, func)
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 72,139
+     - 11,180
+   * - R10
+     - f72e64b (flow), in a clone of 038e81d
+     - make signoff from the tree stage on R7's placement; sign-off command SIGNOFF FAIL on rebuilt only (the clone held R8's timing models); own checks all passed
+     - +9.2 (SS, func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 72,290
+     - 11,206
+   * - R11
+     - f47d25f
+     - make signoff in one go from a fresh clone (SIGNOFF PASS, own checks all passed, 5,790 s), then signoff --release (SIGNOFF PASS, 1,276 s); the release run
+     - +9.2 (SS, func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 72,290
+     - 11,206
 
 2. Records
 ==========

@@ -1,5 +1,5 @@
 ..  ===========================================================================
-..  views.rst              Hand-off views of run R4 and their check
+..  views.rst              Hand-off views and their check
 ..  ===========================================================================
 
 ===============================
@@ -226,3 +226,75 @@ The following items were not checked or stay open.
 * The netlist with supply pins was written, but not run through LVS.
 * A step of make views runs again only when one of its inputs or its
   command changes, so a built view edited by hand stays until then.
+
+6. Views of the release run R11
+===============================
+
+Run R11 built the views with ``make views`` inside make signoff, from its
+own routed database, and ``make views-check`` compared the models with
+flat timing at its end (Solan-RPB Closure Record, section 12). The steps
+took the times below, with the two corners of a step side by side.
+
+===============================  ========
+Step                             Time
+===============================  ========
+Abstract, netlists, pin file     8 s
+Extraction                       28 s
+Timing model, SS and FF          76 s
+Flat timing, SS and FF           146 s
+Model timing, SS and FF          7 s
+===============================  ========
+
+The views equal those of run R10, from which the committed LEF, Liberty
+models and pin file were taken, and the sign-off command's rebuilt check
+held the committed files to R11's. The mean arrivals that head R11's
+integration SDCs are given below.
+
+==========  ========  ========  ========  ========  ========  ========
+Corner      core_clk  rx_fclk0  rx_fclk1  rx_fclk2  rx_fclk3  scan_clk
+==========  ========  ========  ========  ========  ========  ========
+SS          290.2 ps  127.2 ps  114.9 ps  114.4 ps  121.2 ps  440.5 ps
+FF          196.7 ps  81.4 ps   73.3 ps   73.1 ps   77.3 ps   302.5 ps
+==========  ========  ========  ========  ========  ========  ========
+
+The comparison of section 3, repeated on R11, gave the figures below in
+the same form.
+
+================  ===================  ======  ======  ======  ======  ======  ======  ======
+Group             Figure               SS      SS      SS      FF      FF      FF      Judged
+                                       flat    model   diff    flat    model   diff
+================  ===================  ======  ======  ======  ======  ======  ======  ======
+in<i>             setup, rx_fclk[i]    459.8   461.1   +2.8    498.8   499.6   +1.2    yes
+in<i>             hold, rx_fclk[i]     25.1    22.9    -2.4    19.1    18.2    -1.3    yes
+rst_n             setup, core_clk      82.8    83.7    +0.9    194.2   193.0   -1.2    yes
+rst_n             hold, core_clk       106.9   106.3   -0.7    68.5    69.8    +1.3    yes
+rst_n             bound to rx_fclk     196.9   312.5   +115.6  292.2   362.4   +70.2   no
+scan_in[0..3]     setup                145.9   149.7   +4.2    273.8   275.4   +1.8    yes
+scan_in[0..3]     hold                 194.3   190.4   -3.9    106.5   104.9   -1.7    yes
+scan_in[4..15]    setup                198.1   203.8   +5.7    308.9   310.0   +1.9    yes
+scan_in[4..15]    hold                 152.1   147.7   -5.4    78.7    76.9    -1.8    yes
+out<i>            latest arrival       423.0   421.3   -2.6    270.9   270.1   -1.6    yes
+out<i>            earliest arrival     371.2   387.6   +19.2   236.6   246.4   +11.8   no
+out<i>            setup, tx_fclk[i]    23.7    31.9    +9.3    34.8    38.8    +5.3    no
+out<i>            hold, tx_fclk[i]     22.1    28.1    +8.8    26.4    29.1    +4.9    no
+tx_fclk[i]        rise, latest         411.1   409.5   -1.6    267.5   266.7   -0.8    yes
+tx_fclk[i]        rise, earliest       380.5   399.0   +19.5   245.2   255.8   +12.0   no
+tx_fclk[i]        fall, latest         448.7   446.6   -2.1    283.2   282.0   -1.1    yes
+tx_fclk[i]        fall, earliest       413.1   434.9   +23.1   256.1   270.0   +15.8   no
+scan_out[0..3]    setup                41.7    46.0    +4.2    215.7   218.1   +2.4    yes
+scan_out[0..3]    hold                 305.1   323.8   +20.0   166.9   176.7   +11.7   no
+scan_out[4..15]   setup                39.2    41.5    +2.8    211.4   212.8   +2.0    yes
+scan_out[4..15]   hold                 172.7   189.8   +21.2   86.3    96.4    +12.2   no
+================  ===================  ======  ======  ======  ======  ======  ======  ======
+
+The check passed, with the largest judged difference +5.70 ps (scan_in[14],
+setup at SS)::
+
+    PASS views_check: every judged figure within 10.0 ps, the largest +5.70 ps (scan_in[14], setup@core_clk at SS)
+
+The differences over a few ps have the causes given in section 3. The
+model's earliest arrivals are up to 23.1 ps late, and between a lane's data
+and its tx_fclk[i] the model's window is up to 9.3 ps (SS) and 5.3 ps (FF)
+narrower than flat timing's on each side. The rst_n bound reads 70.2 to
+115.6 ps more slack in the model. The derated comparison of section 3 and
+the failing trials of section 4 were not repeated on R11.

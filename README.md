@@ -12,71 +12,75 @@ cycle on four outbound lanes. It is one flat ASAP7 block, `solan_rpb`, at
 1.0 GHz core_clk, with eight fakeram7_256x256 macros and about 55,000
 standard cells.
 
-![Routed layout, run R8](runs/solan_rpb_routed.png)
+![Routed layout of release 1.0, run R11](runs/solan_rpb_routed.png)
 
-The picture is the routed layout of run R8 (commit 2049e96), without the
-power mesh and fill. The macro row runs along the north edge in four pairs,
-and the lane pins along the south edge.
+The picture is the routed layout of run R11, the release run, without the
+power mesh and fill. The macro row runs along the north edge in four
+pairs, and the lane pins along the south edge.
 
-## Status
+## Release 1.0
 
-The design is not signed off. The whole flow, from RTL through scan, the
-clock trees, repair, routing, fill, the ECO stage and GDS, runs from
-committed files, and make builds and checks the hand-off views.
+Release 1.0 is commit f47d25f, and the design is signed off. `make
+signoff` in one go from a fresh clone of that commit gave SIGNOFF PASS,
+with every own script passed, and `signoff run --release` on its results
+gave SIGNOFF PASS with 30 checks passed.
 
-The figures below come from run R8: the layout of R7, which was make
-signoff from a clean clone of commit 37c6bfa and stopped in the ECO stage,
-taken on from fill with the one-round ECO stage of commit 2049e96 and the
-rest of make signoff's steps run one by one (Solan-RPB Closure Record,
-sections 8 and 9). The sign-off command gave SIGNOFF FAIL with 26 checks
-passed and only slack failed: hold misses by 2.5 ps at FF on 4 scan hops,
-in func and shift. Every own script passed: the lane skew table, the clock
-trees, utilization and SLVT share, scan shift through all 16 chains, the
-four-state check and the timing models against flat timing. make signoff
-in one go from a clean clone has not yet passed, so no release is stated.
+The figures below come from run R11: `make signoff` in one go, on 8
+threads, in a fresh clone of commit f47d25f with an empty build folder
+(1 h 36 min), followed by `signoff run signoff/solan_rpb.toml --release` on
+its results (21 min). The commits after f47d25f change only
+records and documents. The run is described in the Solan-RPB Closure
+Record, section 12.
 
-RTL freeze is declared with this status. The frozen RTL is that of
-commit f09845f, which set the elastic-buffer depth to 7. It has not
-changed since, and no routed run has called for an RTL change. From now on an RTL change needs a reason from a
-report, a review or a failing test. The synthesis at freeze has 55,190
-logic cells (58,708 with buffers and ties), 8,596 um2 of cells and
-22,344 um2 of macros. At 52% utilization, counting the macros and the scan
-flops, the 2:1 outline is a die of 358.56 x 179.28 um (core 354.24 x
-174.96 um), and the 330 um macro row fits the core with 24.24 um to spare.
+The RTL is frozen at commit f09845f, which set the elastic-buffer depth to
+7. Synthesis gives 55,190 logic cells (58,708 with buffers and ties),
+6% above the planned 52,000. The design is neither padded nor cut to meet
+that estimate. The 2:1 outline is a die of 358.56 x 179.28 um (core
+354.24 x 174.96 um).
 
-The targets of the requirements against measured results are listed below.
-Each figure names the run that made it. Every figure that rests on the
-SRAM's typical-only view is an estimate.
+The targets of the requirements and the measured results are listed
+below. Every figure that rests on the SRAM's typical-only view is an
+estimate.
 
-| Target | Required | Measured | Run | State |
+| Target | Required | Measured in R11 | Check | State |
 |---|---|---|---|---|
-| core_clk | 1.0 GHz at SS, 5% OCV, 30 / 8 ps uncertainty | setup met (+1.5 ps); hold -2.5 ps at FF on 4 scan hops | R8 sign-off | hold missed |
-| Shift mode | 200 MHz scan_clk, 30 / 8 ps | setup met; hold -2.5 ps at FF on the same 4 scan hops | R8 sign-off | hold missed |
-| Forwarded clocks | 1 / 1 ps uncertainty (Design Specification, section 13) | lane window judged with 1 ps | R8, lane_skew | rule of the specification |
-| Outbound lanes | every bit within +/-45 ps of tx_fclk[i], SS and FF | SS within +35.6/-34.5 ps, FF within +18.1/-21.4 ps | R8, lane_skew | met |
-| Inbound lanes | 450 ps max, 50 ps min at rx_fclk[i] | setup and hold met | R8 sign-off | met |
-| core_clk tree | insertion 350 ps (every sink), skew 80 ps | 310.4 ps, 43.1 ps at SS; 211.9 ps, 30.8 ps at FF | R8, clock_trees | met |
-| rx_fclk trees | insertion 150 ps (every sink), skew 30 ps over capture flops | 118.3 to 132.1 ps, 3.4 to 8.1 ps at SS | R8, clock_trees | met |
-| Port skew, clock slew | sign-off clocks check | 22 of 22 items passed | R8 sign-off | met |
-| Read latency | at most 11 cycles | 8 cycles | bench, test=latency | met on RTL |
-| Read throughput | at least 780 words per 1,000 cycles | 996 | bench, test=workload | met on RTL |
-| Cells | about 52,000 | 55,190 logic cells at synthesis (depth 7); 71,294 placed with scan, tree, repair and ECO | S1, R8 | 6% above at synthesis |
-| SLVT share | at most 35% of cells | 19.3% | R8, utilization_vt | met |
-| Outline | 2:1, long edge south, die_area_um2 goal | 358.56 x 179.28 um die | R8 sign-off | met, frozen |
-| Layers | signals M1 to M7, M8 and M9 power | routing check passed with M7 as top layer | R8 sign-off | met |
-| Static IR drop | 3% per rail, 5 mW per macro | 1.78% (12.5 mV) at TT (estimate, typical-only SRAM) | R8 sign-off | met |
-| DRC, LVS, antennas | clean | DRC 0 judged violations (78,077 markers in rules that stock blocks break too), LVS passed, the kit has no antenna rules | R8 sign-off | met |
-| Electrical | Liberty and SDC slew, capacitance | all 13 items passed | R8 sign-off | met |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | R8 sign-off | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | R8 sign-off | met |
-| Hand-off views | timing models against flat timing | every judged figure within 5.3 ps | R8, views-check | met |
-| Power | (reported) | 89.2 mW at TT, 62.9 mW of it in the macros (estimate) | R8 sign-off | reported |
+| core_clk | 1.0 GHz at SS, 5% OCV, 30 / 8 ps uncertainty | setup +9.2 ps at SS (registers +13.8 ps), hold +5.0 ps at FF | sign-off | met |
+| Shift mode | 200 MHz scan_clk, 30 / 8 ps | setup and hold met at SS, TT and FF | sign-off | met |
+| Forwarded clocks | 1 / 1 ps uncertainty (Design Specification, section 13) | lane window judged with 1 ps | lane skew | rule of the specification, open question to the block owner |
+| Outbound lanes | every bit within +/-45 ps of tx_fclk[i], SS and FF | SS within +34.8 / -35.6 ps, FF within +17.5 / -25.6 ps | lane skew | met |
+| Inbound lanes | 450 ps max, 50 ps min at rx_fclk[i] | setup and hold met | sign-off | met |
+| core_clk tree | insertion 350 ps (every sink), skew 80 ps | 311.9 ps, 48.3 ps at SS; 211.8 ps, 34.3 ps at FF | clock trees | met |
+| rx_fclk trees | insertion 150 ps (every sink), skew 30 ps over capture flops | 121.6 to 143.9 ps, 3.5 to 12.3 ps at SS | clock trees | met |
+| Port skew, clock slew | sign-off clocks check | 22 of 22 items passed, clock slew 56.2 ps at TT | sign-off | met |
+| Read latency | at most 11 cycles | 8 cycles | sign-off bench, test=latency | met |
+| Read throughput | at least 780 words per 1,000 cycles | 996 | sign-off bench, test=workload | met |
+| Cells | about 52,000 | 55,190 logic cells at synthesis (depth 7); 72,290 routed with scan, trees, repair and ECO | sign-off | 6% above at synthesis |
+| SLVT share | at most 35% of cells | 19.0% | utilization_vt | met |
+| Outline | 2:1, long edge south, die_area_um2 goal | 358.56 x 179.28 um die | sign-off goals | met |
+| Layers | signals M1 to M7, M8 and M9 power | routing check passed with M7 as top layer | sign-off | met |
+| Static IR drop | 3% per rail, 5 mW per macro | 1.67% VDD, 1.80% VSS at TT (estimate) | sign-off | met |
+| DRC, LVS, antennas | clean | DRC 0 judged violations (78,637 markers in 18 rules that stock blocks break too), LVS passed, the kit has no antenna rules | sign-off | met |
+| Electrical | Liberty and SDC slew, capacitance | 13 of 13 items passed, worst slew 312.3 ps against 320 ps | sign-off | met |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | sign-off | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off | met |
+| Scan | 16 chains, shift through every chain | 16 chains of 776 to 1,105 flops, shift passed | scan shift | met |
+| Reset | no unknown control output after reset | 16-cycle reset passed | four-state check | met |
+| Hand-off views | timing models against flat timing | every judged figure within 5.7 ps | views-check | met |
+| Power | (reported) | 89.7 mW at TT, 62.9 mW of it in the macros (estimate) | sign-off | reported |
 
-Every open item stands in signoff/pending with its figure. The project's
-own checks (runs/, Solan-RPB Own Checks Record) cover the targets that the
-sign-off command does not measure: the per-lane skew table, the clock
-trees, utilization and the SLVT share, a scan shift simulation through all
-16 chains and a four-state check of the reset.
+Nothing fails. Two questions stay open with the block owner. The
+forwarded clocks' 1 ps of uncertainty, which the locked limits give for
+design review R9's reason where the requirements set 30 and 8 ps for
+every clock, stands in signoff/pending (limits_tx_fclk_uncertainty). The
+cores' schedule of design review R2 is put to the block owner in the
+Integration Notes.
+
+The project's own checks (runs/, Solan-RPB Own Checks Record) cover the
+targets that the sign-off command does not measure: the per-lane skew
+table, the clock trees, utilization and the SLVT share, a scan shift
+simulation through all 16 chains and a four-state check of the reset. The
+per-lane skew table of R11, every bit at SS and FF, is
+runs/r11_lane_skew.txt, and the pin file is views/solan_rpb.pins.
 
 ## Documents
 
@@ -114,13 +118,16 @@ global placement with the floorplan and scan check, and `signoff run
 builds the hand-off views (`make views`), runs `signoff run --record`, the
 target checks (checks/run.sh), the scan shift simulation, the four-state
 check and the comparison of the timing models with flat timing (`make
-views-check`), and fails if any of them failed. From a clean checkout it
-took 1 h 45 min on 8 threads before the ECO stage and the views existed
-(run R2, in three parts, see the routing record). The flow stages are also
+views-check`), and fails if any of them failed. From a fresh clone it took
+1 h 36 min on 8 threads (run R11). The flow stages are also
 run alone (`make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`), `make flow-clocks` reports the trees and lanes from the
 flow's own view, `make flow-picture` draws the routed layout into runs/,
 `make power-sources` writes the supply feed points of the sign-off
 configuration from the power grid, and `make model` runs the protocol
 model outside CI. Build results go to build/, which may be a link to a
-cache folder.
+cache folder. The project's own test inputs are in tests/cases/, one
+folder a test (tests/README.md).
+
+A CI run of `.ci/run` from a clean clone of commit f47d25f, with an empty
+HOME, passed in 16 min 41 s while run R11 shared the machine.
