@@ -294,8 +294,7 @@ The SoC times each lane against its own forwarded clock as follows.
    credit for it, and in run R4 it made every lane fail at SS. The models
    keep one delay per arc, so even without derates they read a lane's
    window up to 9.3 ps (SS) and 5.3 ps (FF) narrower than flat timing in
-   run R11. The
-   per-lane skew table remains the lane's figure.
+   run R11. The per-lane skew table remains the lane's figure.
 
 Since every bit switches close to the rising edge of tx_fclk[i], core i
 must sample its lane away from that edge.

@@ -410,7 +410,7 @@ read more than 54 ps of clock slew at SS on global route wires took
 ICGx8DC, the enlarged gates were legalised with every other cell locked,
 and their nets were routed again before hold was read. The bound came from
 R7's global routes, on which R8's eight enlarged gates read 55.6 to 65.7
-ps. R9 ran make signoff in a clone of commit 038e81d with the change, on
+ps. R9 ran make signoff in a clone of commit 82c57cf with the change, on
 the stages of R7 up to the scan chains, from the tree onward.
 
 The global route stage enlarged 81 gate copies, and the ECO stage found
@@ -427,11 +427,13 @@ Its gate, copy 1 of lane 3's entry 2, had moved 3 um as an ICGx8DC, and
 the new route of its net wound about 45 um over M2 to M4, first east and
 south and then back west and north, to a register 8 um west of the gate.
 The gate's own output slew fell from 38.8 to 23.7 ps at TT, while the
-wire took the register's from 43.9 to 60.1 ps. The ECO stage's own slew
-step does not resize a gate that is already the strongest. Every own check
-passed on R9: the lanes within +34.8/-33.5 ps at SS and +19.4/-20.2 ps at
-FF, core_clk 310.6 ps insertion and 43.1 ps register skew at SS, SLVT
-19.0% of 72,139 cells.
+wire took the register's from 43.9 to 60.1 ps. The ECO stage's gate step
+passes over a gate that is already the strongest. The own checks, the
+scan shift simulation and the four-state check passed on R9: the lanes
+within +34.8/-33.5 ps at SS and +19.4/-20.2 ps at FF, core_clk 310.6 ps
+insertion and 43.1 ps register skew at SS, SLVT 19.0% of 72,139 cells.
+The views check was stopped before its end, since the flow change below
+had already been made in the same clone and make had begun to rebuild.
 
 The gate strength is therefore chosen in the tree stage, before any route,
 on placement wires. Each gate copy whose farthest register reads more than
