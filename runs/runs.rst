@@ -161,7 +161,7 @@ area is the cell area without macros.
      - 11,091
    * - R9
      - 82c57cf with the gate strength chosen on global routes (not committed, Solan-RPB Closure Record, section 10)
-     - make signoff from the tree stage on R7's placement; sign-off command SIGNOFF FAIL (clock slew 60.06 ps at TT on one pin, the two stale pending rows, views); own checks all passed
+     - make signoff from the tree stage on R7's placement; sign-off command SIGNOFF FAIL (clock slew 60.06 ps at TT on one pin, the two stale pending rows, views); own checks passed, views check stopped
      - +9.2 (SS, func)
      - 0
      - +1.6 (FF)
