@@ -129,5 +129,6 @@ model outside CI. Build results go to build/, which may be a link to a
 cache folder. The project's own test inputs are in tests/cases/, one
 folder a test (tests/README.md).
 
-A CI run of `.ci/run` from a clean clone of commit f47d25f, with an empty
-HOME, passed in 16 min 41 s while run R11 shared the machine.
+A CI run of `.ci/run` from a clean clone of commit df52c14, with an empty
+HOME, passed in 12 min 25 s. Commit f47d25f passed it in 16 min 41 s
+while run R11 shared the machine.
