@@ -526,6 +526,13 @@ Every own script passed, with the lines below.
     XCHECK PASS reset of 16 cycles, no unknown control output
     PASS views_check: every judged figure within 10.0 ps, the largest +5.70 ps (scan_in[14], setup@core_clk at SS)
 
+The commits after f47d25f change only records and documents. Run R12
+showed that make sees them so: ``make signoff`` in a fresh clone of
+commit 8d4a76b, on a copy of R11's build folder, found every flow stage
+and every view step's inputs unchanged, ran the sign-off command and the
+own scripts again, and gave SIGNOFF PASS with every own script passed and
+exit status 0 in 1,578 s. Its --record left runs/signoff.csv unchanged.
+
 The figures of R11 are those of the README's targets table and the
 Solan-RPB Integration Notes, section 2.3. The per-lane skew table of every
 bit is runs/r11_lane_skew.txt, and the clock tree report

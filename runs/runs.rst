@@ -190,6 +190,17 @@ area is the cell area without macros.
      - 72,290
      - 11,206
 
+   * - R12
+     - 8d4a76b
+     - make signoff in a fresh clone on a copy of R11's build folder: every stage and view step unchanged, SIGNOFF PASS, own checks all passed, 1,578 s
+     - +9.2 (SS, func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 72,290
+     - 11,206
+
 2. Records
 ==========
 

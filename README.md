@@ -29,7 +29,9 @@ The figures below come from run R11: `make signoff` in one go, on 8
 threads, in a fresh clone of commit f47d25f with an empty build folder
 (1 h 36 min), followed by `signoff run signoff/solan_rpb.toml --release` on
 its results (21 min). The commits after f47d25f change only
-records and documents. The run is described in the Solan-RPB Closure
+records and documents, and make signoff in a clone of commit 8d4a76b on a
+copy of R11's build folder found every stage's inputs unchanged and gave
+SIGNOFF PASS again (run R12). The run is described in the Solan-RPB Closure
 Record, section 12.
 
 The RTL is frozen at commit f09845f, which set the elastic-buffer depth to
