@@ -19,6 +19,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 include tests/cases/xcheck/xcheck.mk
+include eco/eco.mk
 
 .PHONY: gray-pointer
 gray-pointer:
