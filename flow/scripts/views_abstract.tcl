@@ -30,6 +30,13 @@ write_abstract_lef -bloat_occupied_layers $work/solan_rpb.lef
 # supply pins, where the SoC's bumps land, and the Vt implant layers are
 # no routing layers.
 set covered {M1 M2 M3 M4 M5 M6 M7 M8}
+
+# The abstract's cover ends at the bounding box of the block's shapes,
+# 2.16 um short of the east edge, so each covered layer gets one rectangle
+# over the whole die instead. The SoC then routes nothing inside the
+# block's boundary.
+set die   [$block getDieArea]
+set cover [format "     RECT  %g %g %g %g ;" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
 set in [open $work/solan_rpb.lef]
 set lines [split [string trimright [read $in] \n] \n]
 close $in
@@ -50,6 +57,13 @@ foreach line $lines {
     set keep 1
   } elseif {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
     set keep [expr {$layer in $covered}]
+    if {$keep} {
+      puts $out $line
+      puts $out $cover
+    }
+    continue
+  } elseif {$section eq "obs" && [regexp {^\s*RECT\s} $line]} {
+    continue
   }
   if {$keep} {
     puts $out $line
