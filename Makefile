@@ -19,7 +19,6 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 include tests/cases/xcheck/xcheck.mk
-include eco/eco.mk
 
 .PHONY: gray-pointer
 gray-pointer:
@@ -40,6 +39,12 @@ include flow/views.mk
 views: route
 
 # ============================================================================
+# Release 1.1: the odd parity ECO on the release 1.0 layout
+# ============================================================================
+
+include eco/eco.mk
+
+# ============================================================================
 # Constraints on the placed database
 # ============================================================================
 
@@ -50,7 +55,7 @@ early: place
 # Continuous integration
 # ============================================================================
 
-test: function xcheck gray-pointer flow-ci early
+test: function eco-function xcheck gray-pointer flow-ci early
 
 # ============================================================================
 # Sign-off: the flow to GDS, the command, then the project's own checks
@@ -69,6 +74,7 @@ signoff: route
 	tests/cases/scan_shift/run.sh $(FLOW_FINAL).v $(FLOW_REPORTS)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The committed feed points change only through their generator.

@@ -106,3 +106,56 @@ reason = "scan flops and the 16 chains are inserted after synthesis, and functio
 name   = ["*u_lane_out*out_*"]
 reason = "outbound launch flops, timed against their forwarded clock at the pins and clocked with the forwarding cell"
 
+# ============================================================================
+# ECO
+# ============================================================================
+
+# The ECO swaps the root gate of each of the 64 parity trees for the
+# complementary gate of the same footprint in place, and routes the three
+# nets of each swapped gate again.
+[frozen]
+start  = "build/flow/results/asap7/solan_rpb/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 changes the parity of the stored word and nothing else of the release 1.0 layout"
+
+# The edit's own bounds: 64 gates swapped in place, none added, removed or
+# moved, and only the 192 nets of the swapped gates routed again (a root's
+# two inputs and its output, four lanes of 16 trees).
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 64
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 192
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed 1.1 abstract, timing models and pin file are the ones that
+# make eco-views writes from the ECO database, and change only through
+# make eco-views-update.
+[[rebuilt]]
+committed = "views/release_1_1/solan_rpb.lef"
+built     = "build/views_odd_parity/solan_rpb.lef"
+
+[[rebuilt]]
+committed = "views/release_1_1/solan_rpb_*.lib"
+built     = "build/views_odd_parity/solan_rpb_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/solan_rpb.pins"
+built     = "build/views_odd_parity/solan_rpb.pins"

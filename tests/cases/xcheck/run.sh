@@ -8,9 +8,10 @@ root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/xcheck}
 mkdir -p "$build" || exit 1
 
-# RTL list from the design description
-rtl=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
-[ -n "$rtl" ] || { echo "XCHECK FAIL no RTL files in design.json"; exit 1; }
+# RTL list from the design description, by default that of release 1.0
+design=${DESIGN_JSON:-design.json}
+rtl=$(cd "$root" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
+[ -n "$rtl" ] || { echo "XCHECK FAIL no RTL files in $design"; exit 1; }
 
 # Kit cells get the behavioural models beside this script, the macro its
 # simulation model
