@@ -132,8 +132,13 @@ producer marker. The unit row is therefore y = 16q + y[3:0], where q is
 that marker's row.
 
 The word stored for a unit is 256 bits. Bits 239:0 are the data bits, and
-bit 240+j is the even parity of data[15j+14:15j], for j = 0 to 15, so each
-16-bit group of data and parity has an even number of ones.
+bit 240+j is the odd parity of data[15j+14:15j], for j = 0 to 15, so each
+16-bit group of data and parity has an odd number of ones. An all-zero
+word, such as a bank read before it was written or a read bus held low,
+therefore fails the cores' parity check. Error answers keep out<i>_data at
+zero (section 6.3) and idle outputs keep their rule (section 6.5), since
+out<i>_valid and out<i>_err tell the core what a word is. Release 1.0
+stored even parity (section 11).
 
 4.3 Producer marker
 -------------------
@@ -488,3 +493,18 @@ the pointer synchronizer latency of about 4 entries. The rx_fclk phase
 may therefore wander over a range of E - 4 cycles, peak to peak, without
 loss. Wander that moves rx_fclk later uses no entries but adds its delay
 to the read latency of section 9.
+
+11. Revisions
+=============
+
+The releases differ only in the parity of the stored word, as the table
+below shows.
+
+=======  ==============================================================
+Release  Stored word
+=======  ==============================================================
+1.0      bit 240+j is the even parity of data[15j+14:15j], so each
+         16-bit group of data and parity has an even number of ones
+1.1      bit 240+j is the odd parity of data[15j+14:15j], so each
+         16-bit group of data and parity has an odd number of ones
+=======  ==============================================================

@@ -54,8 +54,9 @@ Unit                    Copies  Function
                                 pointers with two-stage synchronizers
 ``rpb_lane_in``         4       beat decode, unit assembly, unit queue and
                                 request queue of 4 entries, credit return
-``rpb_parity``          4       16 even-parity bits over 15-bit groups of the
-                                240 data bits
+``rpb_parity``          4       16 parity bits over 15-bit groups of the
+                                240 data bits, odd from release 1.1 and even
+                                in release 1.0
 ``rpb_scoreboard``      1       configuration, producer and consumer
                                 positions, target and hazard checks
 ``rpb_writer``          1       multicast of each queue head, one write a bank
