@@ -63,17 +63,22 @@ test: function eco-function xcheck gray-pointer flow-ci early
 
 # Every part runs whatever an earlier one found, and the target fails if any
 # of them failed. The command's figures go to runs/signoff.csv. The views
-# come first, since the command holds the committed ones to them.
+# come first, since the command holds the committed ones to them. The
+# release 1.1 ECO is laid out beside the 1.0 sign-off and signed off after
+# it.
 FLOW_FINAL := $(FLOW_RESULTS)/6_final
 
 signoff: route
 	@status=0; \
+	$(MAKE) --no-print-directory eco-synth eco-gds > build/eco_layout.log 2>&1 & layout=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	checks/run.sh $(FLOW_FINAL).odb $(FLOW_FINAL).spef || status=1; \
 	tests/cases/scan_shift/run.sh $(FLOW_FINAL).v $(FLOW_REPORTS)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	wait $$layout || status=1; \
+	cat build/eco_layout.log; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 

@@ -591,3 +591,32 @@ the forwarded clocks follow scan_clk and take its values. The per-lane
 skew check adds the 1 ps to every bit's offset before it judges the bit.
 The 1 ps is put to the block owner in the Solan-RPB Integration Notes,
 section 10.2.
+
+14. Functional ECO of release 1.1
+=================================
+
+Release 1.1 stores odd parity (Solan-RPB Interface Specification, section
+4.2) and is made as a functional ECO on the release 1.0 layout. The 1.0
+RTL, bench and flow scripts are kept, so ``make`` still rebuilds the 1.0
+database and signs it off. The RTL change and the bench change are
+patches under eco/, which ``make eco-sources`` applies to a copy of rtl/
+and tb/ under build/eco.
+
+Each parity bit is the output of a tree of 14 two-input XOR and XNOR gates
+over 15 data bits. Inverting the root gate of a tree inverts that bit and
+nothing else, so the ECO stage (flow/scripts/eco_odd_parity.tcl) finds the
+driver of each of the 64 parity nets (four lanes of 16) by query and swaps
+it in place for the complementary gate of the same drive and footprint.
+No cell is added, removed or moved. The pins of the complementary gate lie
+elsewhere in the cell, so the three nets of each swapped gate are routed
+again with an incremental global and detailed route.
+
+The patched copy is synthesized with the unchanged synthesis script, and
+its netlist is the synthesized netlist of the 1.1 sign-off configuration
+(signoff/solan_rpb_odd_parity.toml). That configuration includes the same
+locked limits, holds ports, pins, pin order, outline, placement and clock
+tree to the 1.0 final database, and bounds the edit by its own goals on
+cells added, removed, moved and resized, and nets routed again. The
+equivalence check proves the edited layout against the patched RTL. The
+1.1 hand-off views are built from the ECO database by the same steps as
+those of 1.0, and are committed under views/release_1_1.
