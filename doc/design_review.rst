@@ -14,7 +14,8 @@ the plan to work from. Each finding below was shown with a concrete
 failing case, and the plan was changed as stated. Findings R1 to R13 come
 from the first review. S1 to S5 come from a second review of the plan and
 were settled in the Solan-RPB Interface Specification (sections 3, 4.3 to
-4.6, 5.2, 6.2 and 7).
+4.6, 5.2, 6.2 and 7). V1 and V2 come from a review of the release 1.0
+hand-off views.
 
 A serious finding breaks data, progress or a target in normal use. A minor
 one affects a rare case, the test mode or a simulation model only.
@@ -230,3 +231,20 @@ The findings, their fixes and the runs that cover them are listed below.
        credit.
      - test=startup, test=reset_min
      - passed in R11 on RTL and both netlists
+   * - V1
+     - The LEF's cover on M1 to M8 ended at x = 356.4 um, the bounding box of
+       the block's shapes, so the east margin strip of 2.16 um inside the
+       outline was open to the SoC's router.
+     - minor
+     - The abstract's cover spans the whole die on each covered layer. The
+       1.0 LEF was committed again (Solan-RPB Integration Notes, section 11).
+     - make views, rebuilt check of both configurations
+     - passed in R13, cover 0 to 358.56 um
+   * - V2
+     - The views record's derated comparison and its failing trials had run
+       on R4's database only.
+     - minor
+     - Both were repeated on the release 1.1 database.
+     - make views-check and four failing trials (Solan-RPB Hand-off Views
+       Record, section 7)
+     - passed on E1's database, each trial failed

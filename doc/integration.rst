@@ -19,10 +19,12 @@ The ports and every rule seen at them are defined in the Solan-RPB
 Interface Specification. The floorplan, clocking and test structure are
 described in the Solan-RPB Design Specification.
 
-The views and figures in these notes are those of run R11, make signoff
-in one go from a fresh clone of the release commit, whose sign-off command
-gave SIGNOFF PASS (section 2.3). Each item that is still open stands in the
-sign-off pending list with its figure.
+Two releases are signed off. Release 1.1 differs from release 1.0 only in
+the parity of the stored word, and was made as a functional ECO on the
+1.0 layout (section 11). The views and figures in these notes are those
+of run R13, make signoff in one go from a fresh clone, whose sign-off
+command gave SIGNOFF PASS for both releases (section 2.3). Each item that
+is still open stands in the sign-off pending list with its figure.
 
 2. Hand-off views
 =================
@@ -60,6 +62,13 @@ Pin file      views/solan_rpb.pins        edge, group, order, layer and
 Skew table    runs/r11_lane_skew.txt      offset of every outbound bit from
                                           tx_fclk[i], lane by lane, SS and FF
 ============  ==========================  ====================================
+
+The views of release 1.1 are built in the same way into
+build/views_odd_parity by ``make eco-views``, from the ECO database. Its
+LEF, Liberty models and pin file are committed under views/release_1_1,
+and its skew table is runs/r13_lane_skew_1_1.txt. The sign-off command
+holds each release's committed views equal to the rebuilt ones in its own
+configuration.
 
 2.2 How the views are made
 --------------------------
@@ -104,23 +113,25 @@ The pin file is written by flow/pins/pin_order.py (``make pin-order``).
 The flow's pin stage places the pins from it and stops if it lists a pin
 that the netlist does not have or leaves one out. The skew table is
 written by the lane skew check of ``make signoff`` from the routed
-database and its extracted parasitics, one corner at a time. The table of
-run R11, every bit of every lane at SS and FF, is kept with the run
-records.
+database and its extracted parasitics, one corner at a time. The tables
+of run R11 (release 1.0) and run R13 (release 1.1), every bit of every
+lane at SS and FF, are kept with the run records.
 
 2.3 Release figures
 -------------------
 
-The figures of the released block are given below. All of them come from
-run R11 and were measured on its routed database by the sign-off command
-or by the project's own checks. The figures that rest on the SRAM's
-typical-only view are estimates.
+The figures of release 1.1 are given below. All of them come from run R13
+and were measured on its ECO database by the sign-off command or by the
+project's own checks. Release 1.0 gave the same figures in R13, as in run
+R11, but for 0.05 ps of register setup and hold (Solan-RPB Release 1.1 ECO
+Record, section 6.2). The figures that rest on the SRAM's typical-only
+view are estimates.
 
 ================================  ==============================================  ============
-Item                              Run R11                                         Check
+Item                              Run R13                                         Check
 ================================  ==============================================  ============
 Setup, func                       +9.2 ps at SS (out0_data[10]), registers        sign-off
-                                  +13.8 ps, met at TT and FF
+                                  +13.9 ps, met at TT and FF
 Hold, func and shift              +5.0 ps at FF, met at SS and TT                 sign-off
 Inbound lanes                     setup and hold met on every inbound bit         sign-off
 Lane 0 offsets                    SS +34.8 / -31.5 ps, FF +17.3 / -20.1 ps        lane skew
@@ -140,8 +151,8 @@ Scan shift                        every chain of the routed netlist passed      
 Slew and capacitance              met at every corner, worst slew 312.3 ps        sign-off
                                   against 320 ps at SS
 Clock slew                        56.2 ps at TT against 60 ps                     sign-off
-Static IR drop                    1.67% (11.7 mV) on VDD and 1.80% (12.6 mV)     sign-off
-                                  on VSS at TT, estimate
+Static IR drop                    1.67% (11.7 mV) on VDD and 1.80%                sign-off
+                                  (12.6 mV) on VSS at TT, estimate
 Power                             89.7 mW at TT, 62.9 mW of it in the macros,     sign-off
                                   estimate
 ================================  ==============================================  ============
@@ -376,7 +387,7 @@ core_clk flops, so no chain crosses a clock domain. The scan flop (SDFH)
 has only an inverted output, so every hop of a chain inverts, and a chain
 of odd length shows its scan_in pattern inverted at scan_out. The pattern
 tool must therefore take each chain's inversion from the scan chain
-report. The lengths of run R11 are given in section 2.3.
+report. The lengths of run R13 are given in section 2.3.
 
 A pattern is shifted in the following sequence.
 
@@ -451,3 +462,59 @@ and the +/-45 ps window at the pins is the whole budget (Solan-RPB Design
 Review, R9). The item stands in the sign-off pending list, and the block
 owner is asked to confirm the 1 ps. Until then the func constraints carry
 1 ps.
+
+11. Revisions
+=============
+
+11.1 Revision table
+-------------------
+
+The releases and the changes to their views are listed below.
+
+========  ========  ==========================================================
+Release   Commit    Change
+========  ========  ==========================================================
+1.0       f47d25f   first release
+1.0       5817df4   the LEF's cover on M1 to M8 spans the whole outline. It
+                    ended at x = 356.4 um, the bounding box of the block's
+                    shapes, and left the east margin strip of 2.16 um open
+                    to the SoC's router. Only the eight OBS rectangles change
+1.1       ae2718f   odd parity of the stored word, made as a functional ECO
+                    on the 1.0 layout. The abstract is that of the corrected
+                    1.0 abstract
+========  ========  ==========================================================
+
+11.2 Release 1.1
+----------------
+
+Release 1.1 changes one rule at the ports. Bit 240+j of each word read is
+the odd parity of data[15j+14:15j], so each 16-bit group of data and
+parity holds an odd number of ones (Solan-RPB Interface Specification,
+section 4.2). The cores' parity check must expect odd parity. An all-zero
+word, such as a bank read before it was written or a read bus held low,
+then fails that check. Error answers still carry out<i>_data at zero, and
+out<i>_valid and out<i>_err tell the core what a word is.
+
+The layout differs from release 1.0 in the 64 root gates of the parity
+trees, each swapped in place for the complementary gate, and in the wires
+of their nets (Solan-RPB Release 1.1 ECO Record). Ports, pins, outline,
+placement and clock trees are those of release 1.0. The 1.1 views are
+built by ``make eco-views`` from the ECO database, and the LEF, Liberty
+models and pin file are committed under views/release_1_1. The table
+below states which views changed and what chip integration must read
+again.
+
+============  ===========================================  ===============
+View          1.1 against 1.0                              Read again
+============  ===========================================  ===============
+GDS           64 cells and their wires                     yes
+LEF           equal to the corrected 1.0 abstract          yes, if the
+                                                           first 1.0 LEF
+                                                           was taken
+Netlist       64 cells of another type                     yes
+SPEF          the wires of 187 nets                        yes
+SDC           equal                                        no
+Liberty       arc values within 0.03 ps                    yes
+Pin file      equal                                        no
+Skew table    runs/r13_lane_skew_1_1.txt                   yes
+============  ===========================================  ===============

@@ -22,7 +22,7 @@ Stage                                           Slew       Delay     Arrival
 ==============================================  =========  ========  =========
 core_clk pin to the first BUFx16f entry buffer  16.3 ps    4.6 ps    4.6 ps
 Two BUFx16f entry buffers over 180 um           55.8 ps    77.8 ps   82.4 ps
-Clock mux, AO22x2 LVT, at the middle of the die 34.7 ps    42.8 ps   125.2 ps
+Clock mux, AO22x2 LVT, at the die centre        34.7 ps    42.8 ps   125.2 ps
 Five BUFx12 levels of the stock tree            127.1 ps   231.3 ps  356.5 ps
 Leaf buffer and its wire to the gate copy       101.1 ps   75.6 ps   432.1 ps
 Gate copy, ICGx5 LVT                            34.4 ps    50.0 ps   482.1 ps

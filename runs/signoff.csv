@@ -17,3 +17,21 @@ solan_rpb,setup_slack_ns,0.009162
 solan_rpb,synth_cells,58708
 solan_rpb,timed_endpoints,73244
 solan_rpb,wire_length_um,849968
+solan_rpb-odd_parity,bench_read_latency_cycles,8
+solan_rpb-odd_parity,bench_read_words_per_kcycle,996
+solan_rpb-odd_parity,bench_workload_end_ns,11070
+solan_rpb-odd_parity,bench_workload_start_ns,3062
+solan_rpb-odd_parity,cell_area_um2,11205.7
+solan_rpb-odd_parity,core_area_um2,61977.8
+solan_rpb-odd_parity,die_area_um2,64282.6
+solan_rpb-odd_parity,excepted_endpoints,3344
+solan_rpb-odd_parity,exceptions,11
+solan_rpb-odd_parity,hold_slack_ns,0.005033
+solan_rpb-odd_parity,max_delays_ns,2.09023
+solan_rpb-odd_parity,multicycles,-1
+solan_rpb-odd_parity,period_ns,1
+solan_rpb-odd_parity,power_mw,89.691
+solan_rpb-odd_parity,setup_slack_ns,0.009162
+solan_rpb-odd_parity,synth_cells,58708
+solan_rpb-odd_parity,timed_endpoints,73244
+solan_rpb-odd_parity,wire_length_um,849968

@@ -297,4 +297,83 @@ model's earliest arrivals are up to 23.1 ps late, and between a lane's data
 and its tx_fclk[i] the model's window is up to 9.3 ps (SS) and 5.3 ps (FF)
 narrower than flat timing's on each side. The rst_n bound reads 70.2 to
 115.6 ps more slack in the model. The derated comparison of section 3 and
-the failing trials of section 4 were not repeated on R11.
+the failing trials of section 4 were not repeated on R11, but on the
+release 1.1 database (section 7).
+
+7. Views of release 1.1
+=======================
+
+7.1 Build and check
+-------------------
+
+The 1.1 views were built by ``make eco-views`` from the ECO database of
+run E1 (Solan-RPB Release 1.1 ECO Record), and the LEF, Liberty models and
+pin file were committed under views/release_1_1 by ``make
+eco-views-update``. The views check was then run on the same database
+from a second, empty build folder, with 4 threads a session and two
+sessions at once (5 min 26 s, on a machine busy with other runs). Every
+view of the second build equals the first byte for byte, except for the
+SPEF's date line.
+
+The 1.1 LEF and pin file equal those of release 1.0, the four integration
+SDCs equal 1.0's, and the Liberty models differ from 1.0's in values only,
+by at most 0.03 ps. Every figure of the nominal comparison equals R11's of
+section 6 to 0.1 ps, and the check passed with the same line::
+
+    PASS views_check: every judged figure within 10.0 ps, the largest +5.70 ps (scan_in[14], setup@core_clk at SS)
+
+7.2 Derated comparison
+----------------------
+
+The comparison with derates of section 3 gave the figures below on the
+1.1 database, the worst over the four lanes. They were not judged.
+
+================  ===================  ======  ======  ======  ======
+Group             Figure               SS      SS      FF      FF
+                                       flat    model   flat    model
+================  ===================  ======  ======  ======  ======
+in<i>             setup, rx_fclk[i]    444.5   460.7   490.0   499.4
+in<i>             hold, rx_fclk[i]     11.5    22.7    11.4    18.0
+out<i>            setup, tx_fclk[i]    9.2     -9.4    26.5    12.3
+out<i>            hold, tx_fclk[i]     8.4     -11.8   18.4    3.2
+================  ===================  ======  ======  ======  ======
+
+Flat timing with derates reads +9.2 ps of outbound setup at SS, the
+sign-off command's worst setup slack of the release. Against R4's table of section
+3, flat timing is 3 to 9 ps worse on the inbound lanes and on outbound
+hold, and 7 to 9 ps better on outbound setup. The derated model still fails
+setup and hold on every outbound lane at SS (setup -2.8 to -9.4 ps, hold
+-6.7 to -11.8 ps), for the causes given in section 3, and passes every lane
+at FF. The outbound window therefore stays judged by the per-lane skew
+table.
+
+7.3 Failing trials
+------------------
+
+The four trials of section 4 were repeated on the 1.1 build folder, one at
+a time, each with the same ``make views-check`` command. A damaged model is
+an input of its corner's model timing step and not an output of any step,
+so that step ran again on it. A damaged figure file is an output, so every
+step was skipped and the comparison, which always runs, read it. Trial (a)
+stops in the model session, so the comparison was also run alone on the cut
+file.
+
+=============================================  ============================================  ======
+Bad input                                      Result                                        Exit
+=============================================  ============================================  ======
+SS model cut after half its lines              model session stopped: STA-0164, line 17888,  2
+(17,887 of 35,775)                             syntax error. The comparison alone: library
+                                               group not closed, 767 sections missing,
+                                               FAIL, 12 faults
+hold_rising group of in2_data[5] removed       FAIL, lacks in2_data[5] hold_rising           2
+from the SS model                              rx_fclk[2], no model figure for its hold
+tx_fclk[1] rise table raised by 30 ps in the   FAIL, tx_fclk1 latency_rise_max differs by    2
+FF model                                       +29.20 ps
+a figure line of the FF model figures made     FAIL, cannot parse the line, 10,165 figures   2
+unreadable (28.64x)                            where the file says 10,166
+=============================================  ============================================  ======
+
+The exit status is make's. After each trial the good file was put back and
+the check passed again with the line of section 7.1. Trial (c) reads +29.20
+ps where R4 read +28.11 ps, since the good 1.1 model sits 0.80 ps early on
+that figure against R4's 1.89 ps.
