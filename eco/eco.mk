@@ -97,10 +97,5 @@ eco-signoff: eco-synth eco-gds
 	exit $$status
 
 # The routed layout picture of release 1.1 that runs/ keeps
-ECO_PICTURE ?= runs/solan_rpb_1_1_routed.png
-
 eco-picture:
-	@QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_PNG=$(abspath $(ECO_PICTURE)) \
-	  openroad -no_init -exit flow/scripts/picture.tcl > $(FLOW_LOGS)/eco_picture.log 2>&1 || \
-	  { tail -n 20 $(FLOW_LOGS)/eco_picture.log; exit 1; }
-	@ls -l $(ECO_PICTURE)
+	@$(MAKE) --no-print-directory flow-picture FLOW_RESULTS=$(ECO_RESULTS) FLOW_PICTURE=runs/solan_rpb_1_1_routed.png
