@@ -201,6 +201,28 @@ area is the cell area without macros.
      - 72,290
      - 11,206
 
+   * - E1
+     - 3d7e1d6
+     - the odd parity ECO stage on R11's final database (64 roots swapped, 192 nets routed again, 0 violations, 1,021 s), then the 1.1 configuration: every check passed but rebuilt and record, which had no committed 1.1 views and no 1.1 row yet
+     - +9.2 (SS, func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 72,290
+     - 11,206
+
+   * - R13
+     - f026a8d, ae2718f
+     - the 1.0 flow from an empty build folder (f026a8d), then make signoff after updating the clone to ae2718f: 1.0 and 1.1 SIGNOFF PASS, own checks of both passed (route 3,962 s, make signoff 4,019 s), then signoff --release of both side by side (SIGNOFF PASS, 30 and 31 passed, 1,715 s); the release run of 1.1
+     - +9.2 (SS, func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 72,290
+     - 11,206
+
 2. Records
 ==========
 
@@ -209,4 +231,5 @@ Solan-RPB Routing Record, and from run R5 on in the Solan-RPB Closure
 Record, which also holds the clock tree trials on R4's placement. The
 clock tree trials on the R1 placement are in the routing record, the
 trials of the own checks in the Solan-RPB Own Checks Record, and the
-hand-off views in the Solan-RPB Hand-off Views Record.
+hand-off views in the Solan-RPB Hand-off Views Record. Runs E1 and R13
+are described in the Solan-RPB Release 1.1 ECO Record.
