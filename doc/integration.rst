@@ -496,8 +496,9 @@ then fails that check. Error answers still carry out<i>_data at zero, and
 out<i>_valid and out<i>_err tell the core what a word is.
 
 The layout differs from release 1.0 in the 64 root gates of the parity
-trees, each swapped in place for the complementary gate, and in the wires
-of their nets (Solan-RPB Release 1.1 ECO Record). Ports, pins, outline,
+trees, each swapped in place for the complementary gate, in the wires of
+their nets and in those of 14 neighbouring nets that the router moved
+(Solan-RPB Release 1.1 ECO Record, section 3). Ports, pins, outline,
 placement and clock trees are those of release 1.0. The 1.1 views are
 built by ``make eco-views`` from the ECO database, and the LEF, Liberty
 models and pin file are committed under views/release_1_1. The table
@@ -512,7 +513,7 @@ LEF           equal to the corrected 1.0 abstract          yes, if the
                                                            first 1.0 LEF
                                                            was taken
 Netlist       64 cells of another type                     yes
-SPEF          the wires of 187 nets                        yes
+SPEF          the wires of 188 nets                        yes
 SDC           equal                                        no
 Liberty       arc values within 0.03 ps                    yes
 Pin file      equal                                        no

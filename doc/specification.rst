@@ -609,7 +609,9 @@ driver of each of the 64 parity nets (four lanes of 16) by query and swaps
 it in place for the complementary gate of the same drive and footprint.
 No cell is added, removed or moved. The pins of the complementary gate lie
 elsewhere in the cell, so the three nets of each swapped gate are routed
-again with an incremental global and detailed route.
+again with an incremental global and detailed route. The detailed router
+may move a neighbouring net's wires to clear the new pins, and the
+sign-off goals bound the nets routed again by the edit's 192.
 
 The patched copy is synthesized with the unchanged synthesis script, and
 its netlist is the synthesized netlist of the 1.1 sign-off configuration

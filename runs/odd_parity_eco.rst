@@ -23,10 +23,13 @@ Specification, section 14).
 Synthesis maps each lane's 16 parity bits to trees of 14 two-input gates.
 In the 1.0 database every root, the driver of a net
 ``g_lane[i].u_lane_in/unit_parity[j]``, is an XNOR2x1 in SLVT. The patched
-copy, synthesized with the unchanged script, differs from the 1.0 netlist
-in exactly those 64 cells, each an XOR2x1 of the same name. The ECO stage
-therefore swaps each root in place for XOR2x1, which has the same width
-(0.648 um) and pins. The stage logged the following lines.
+copy, synthesized with the unchanged script, has the same cells as the
+1.0 netlist in every module but for those 64, each an XOR2x1 of the same
+name. Apart from them, only the numbers of internal nets and cells of lane
+1's rpb_lane_in differ, and its text is equal once those numbers are set
+aside. The ECO stage therefore swaps each root in place for XOR2x1, which
+has the same width (0.648 um) and pin names. The stage logged the
+following lines.
 
 ::
 
@@ -54,11 +57,17 @@ around the new pins, and three more passes cleared them. The ECO stage took
 
 The sign-off configuration of release 1.1 bounds the edit by the goals
 below, derived from the edit itself. A swap in place is counted as a
-resized cell. The sign-off command found 187 of the 192 nets changed,
-since five came back with the same wires. No other net was touched.
+resized cell. The sign-off command counts 187 nets rerouted. A comparison
+of the two final DEFs, net by net, shows 188 nets with other wires: 174 of
+the 192 nets of the swapped gates (the other 18 came back as they were)
+and 14 neighbouring nets whose wires the detailed router moved to clear
+the new pins. One of the 14 is a gated clock net of lane 3's unit queue
+(head_clk_copy_2), whose sinks, clock slew and timing are unchanged. The
+router gives no way to hold other nets' wires in an incremental route, so
+these moves stand, and the bound on nets_rerouted is that of the edit.
 
 =================  =====  =======================================  ======
-Figure             Bound  Derived from                             E1
+Figure             Bound  Derived from                             E1, R13
 =================  =====  =======================================  ======
 cells_added        0      no cell is added                         0
 cells_removed      0      no cell, fill included, is removed       0
@@ -68,7 +77,8 @@ nets_rerouted      192    three nets of each swapped gate          187
 =================  =====  =======================================  ======
 
 The [frozen] table holds ports, pins, pin order, outline, placement and
-the clock tree to the 1.0 final database. It needs no except entry.
+the clock tree (its cells, places and sinks) to the 1.0 final database. It
+needs no except entry.
 
 4. Runs
 =======
@@ -193,9 +203,9 @@ Routed cells                      72,290               72,290
 DRC, judged                       0                    0
 ================================  ===================  ===================
 
-Six of the 2,112 bits of the skew table moved by 0.1 ps, and the clock
-tree reports are equal. The per-lane table of 1.1, every bit at SS and
-FF, is runs/r13_lane_skew_1_1.txt.
+Six of the 2,112 rows of the skew table (each bit at SS and FF) moved by
+0.1 ps, and the clock tree reports are equal. The per-lane table of 1.1,
+every bit at SS and FF, is runs/r13_lane_skew_1_1.txt.
 
 7. Not run
 ==========

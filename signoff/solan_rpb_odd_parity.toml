@@ -119,8 +119,9 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 changes the parity of the stored word and nothing else of the release 1.0 layout"
 
 # The edit's own bounds: 64 gates swapped in place, none added, removed or
-# moved, and only the 192 nets of the swapped gates routed again (a root's
-# two inputs and its output, four lanes of 16 trees).
+# moved, and at most the 192 nets of the swapped gates routed again (a
+# root's two inputs and its output, four lanes of 16 trees). The router may
+# move a neighbouring net's wires within that count.
 [[goal]]
 figure = "cells_added"
 max    = 0

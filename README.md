@@ -25,7 +25,8 @@ Two releases are signed off. Release 1.1 stores odd parity in each word
 fails the cores' parity check. It was made as a functional ECO on the
 release 1.0 layout: the root gate of each of the 64 parity trees was
 swapped in place for the complementary gate, and the 192 nets of those
-gates were routed again. Nothing else of the layout changed.
+gates were routed again. No cell was added, removed or moved, and the
+router moved the wires of 14 neighbouring nets.
 
 | Release | Commit | Sign-off configuration | Run | Result |
 |---|---|---|---|---|
@@ -72,7 +73,7 @@ is an estimate.
 | Read latency | at most 11 cycles | 8 cycles | sign-off bench, test=latency | met |
 | Read throughput | at least 780 words per 1,000 cycles | 996 | sign-off bench, test=workload | met |
 | Odd parity | every word read holds odd parity in each 16-bit group | 12 of 12 bench runs, no word with an even group | sign-off bench (patched) | met |
-| ECO edit | no cell added, removed or moved; 64 resized; at most 192 nets routed again | 0, 0, 0, 64, 187 nets; ports, pins, outline, placement and clock tree unchanged | sign-off goals, frozen | met |
+| ECO edit | no cell added, removed or moved; 64 resized; at most 192 nets routed again | 0, 0, 0, 64, 187 nets (14 of them neighbours moved by the router); ports, pins, outline, placement and clock tree unchanged | sign-off goals, frozen | met |
 | Equivalence | layout against the patched RTL | 6 of 6 items passed, with scan_en and test_mode low | sign-off | met |
 | Cells | about 52,000 | 55,190 logic cells at synthesis (depth 7); 72,290 routed with scan, trees, repair and ECO | sign-off | 6% above at synthesis |
 | SLVT share | at most 35% of cells | 19.0% | utilization_vt | met |
