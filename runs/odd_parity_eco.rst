@@ -62,9 +62,12 @@ of the two final DEFs, net by net, shows 188 nets with other wires: 174 of
 the 192 nets of the swapped gates (the other 18 came back as they were)
 and 14 neighbouring nets whose wires the detailed router moved to clear
 the new pins. One of the 14 is a gated clock net of lane 3's unit queue
-(head_clk_copy_2), whose sinks, clock slew and timing are unchanged. The
-router gives no way to hold other nets' wires in an incremental route, so
-these moves stand, and the bound on nets_rerouted is that of the edit.
+(head_clk_copy_2), whose sinks, clock slew and timing are unchanged.
+XOR2x1's B rail on M2 is wider than XNOR2x1's, so a neighbour's wire that
+ended on that track inside the cell would now touch the pin. This is the
+likely cause, but the 14 nets were not traced one by one. The incremental
+route has no option to hold other nets' wires, so these moves stand, and
+the goal on nets_rerouted keeps the edit's bound.
 
 =================  =====  =======================================  ======
 Figure             Bound  Derived from                             E1, R13
@@ -212,6 +215,9 @@ every bit at SS and FF, is runs/r13_lane_skew_1_1.txt.
 
 The following were not run or not checked.
 
+* The 14 neighbouring nets were not held. Holding them would need every
+  other net rewritten as a special net in a scratch session from the DEF
+  and the new wires spliced back, which was not tried.
 * The ECO was applied only to the database that make rebuilds. A second
   ECO on 1.1 was not tried.
 * The DRC deck samples 130 of the 648 windows, as for 1.0, and the 78,637
