@@ -163,7 +163,7 @@ Build results go to build/, which may be a link to a cache folder. The
 project's own test inputs are in tests/cases/, one folder a test
 (tests/README.md).
 
-A CI run of `.ci/run` from a clean clone of commit ae2718f, with an empty
-environment apart from PATH, passed in 20 min 1 s while run R13 shared
-the machine. Commit df52c14, before the 1.1 runs were added, passed in
-12 min 25 s.
+A CI run of `.ci/run` from a clean clone, with an empty environment apart
+from PATH, passed in 20 min 1 s on commit ae2718f while run R13 shared the
+machine, and in 18 min 50 s on commit 363d95d while run R14 did. Commit
+df52c14, before the 1.1 checks were added, passed in 12 min 25 s.
