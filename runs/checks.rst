@@ -35,6 +35,12 @@ four-state check       no control output unknown after the 16-cycle reset
                        (Icarus, RTL)
 =====================  ======================================================
 
+For release 1.1, ``make eco-signoff`` runs the same checks on the ECO
+database and its extracted parasitics, into build/checks_odd_parity. The
+scan shift simulation reads the ECO netlist with the 1.0 chain report,
+since the ECO moves no flop, and the four-state check reads the patched
+RTL of the 1.1 design description.
+
 2. Failing trials
 =================
 
