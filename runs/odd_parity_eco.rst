@@ -63,11 +63,12 @@ the 192 nets of the swapped gates (the other 18 came back as they were)
 and 14 neighbouring nets whose wires the detailed router moved to clear
 the new pins. One of the 14 is a gated clock net of lane 3's unit queue
 (head_clk_copy_2), whose sinks, clock slew and timing are unchanged.
-XOR2x1's B rail on M2 is wider than XNOR2x1's, so a neighbour's wire that
-ended on that track inside the cell would now touch the pin. This is the
-likely cause, but the 14 nets were not traced one by one. The incremental
-route has no option to hold other nets' wires, so these moves stand, and
-the goal on nets_rerouted keeps the edit's bound.
+XOR2x1's B rail on M2 is wider than XNOR2x1's. A rough check of the 1.0
+wires of the 14 nets against the new pin shapes, with one M2 spacing of
+reach, finds 10 of them beside a new pin, 9 of these beside a B rail. The
+other 4 were moved in the router's repair passes. The incremental route
+has no option to hold other nets' wires, so these moves stand, and the
+goal on nets_rerouted keeps the edit's bound.
 
 =================  =====  =======================================  ======
 Figure             Bound  Derived from                             E1, R13
