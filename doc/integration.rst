@@ -22,8 +22,9 @@ described in the Solan-RPB Design Specification.
 Two releases are signed off. Release 1.1 differs from release 1.0 only in
 the parity of the stored word, and was made as a functional ECO on the
 1.0 layout (section 11). The views and figures in these notes are those
-of run R13, make signoff in one go from a fresh clone, whose sign-off
-command gave SIGNOFF PASS for both releases (section 2.3). Each item that
+of run R13 from a fresh clone, whose sign-off command gave SIGNOFF PASS
+for both releases (section 2.3). Run R14, make signoff in one go from a
+fresh clone, built the same databases byte for byte. Each item that
 is still open stands in the sign-off pending list with its figure.
 
 2. Hand-off views

@@ -211,6 +211,20 @@ Six of the 2,112 rows of the skew table (each bit at SS and FF) moved by
 0.1 ps, and the clock tree reports are equal. The per-lane table of 1.1,
 every bit at SS and FF, is runs/r13_lane_skew_1_1.txt.
 
+6.3 Run R14, in one go
+----------------------
+
+Run R14 repeated the release run as one command, ``make signoff`` in a
+fresh clone of commit 363d95d with an empty build folder, on 8 threads.
+Its functional files equal those of ae2718f but for the make target that
+draws the 1.1 picture. It exited with status 0 after 7,843 s (2 h 11 min),
+with SIGNOFF PASS for 1.0 (29 passed) and 1.1 (30 passed) and every own
+script passed on both. Its 1.0 database equals R11's and R13's, and its ECO
+database equals R13's, DEF and netlist byte for byte, as do the 1.1 skew
+table and every figure of section 6.2. ``signoff run --release`` of both
+configurations then gave SIGNOFF PASS, with 30 checks passed for 1.0
+(1,724 s) and 31 for 1.1 (about 1,350 s), the record check included.
+
 7. Not run
 ==========
 

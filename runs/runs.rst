@@ -223,6 +223,17 @@ area is the cell area without macros.
      - 72,290
      - 11,206
 
+   * - R14
+     - 363d95d
+     - make signoff in one go from a fresh clone with an empty build folder: 1.0 and 1.1 SIGNOFF PASS, own checks of both passed, ECO database equal to R13's, 7,843 s; then signoff --release of both (SIGNOFF PASS, 30 and 31 passed, 1,724 s and about 1,350 s, partly side by side); the one-go release run
+     - +9.2 (SS, func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 72,290
+     - 11,206
+
 2. Records
 ==========
 
@@ -231,5 +242,5 @@ Solan-RPB Routing Record, and from run R5 on in the Solan-RPB Closure
 Record, which also holds the clock tree trials on R4's placement. The
 clock tree trials on the R1 placement are in the routing record, the
 trials of the own checks in the Solan-RPB Own Checks Record, and the
-hand-off views in the Solan-RPB Hand-off Views Record. Runs E1 and R13
+hand-off views in the Solan-RPB Hand-off Views Record. Runs E1, R13 and R14
 are described in the Solan-RPB Release 1.1 ECO Record.

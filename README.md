@@ -12,11 +12,12 @@ cycle on four outbound lanes. It is one flat ASAP7 block, `solan_rpb`, at
 1.0 GHz core_clk, with eight fakeram7_256x256 macros and about 55,000
 standard cells.
 
-![Routed layout of release 1.1, run R13](runs/solan_rpb_1_1_routed.png)
+![Routed layout of release 1.1, runs R13 and R14](runs/solan_rpb_1_1_routed.png)
 
-The picture is the routed layout of release 1.1 from run R13, without the
-power mesh and fill. The macro row runs along the north edge in four
-pairs, and the lane pins along the south edge.
+The picture is the routed layout of release 1.1 from runs R13 and R14
+(equal databases), without the power mesh and fill. The macro row runs
+along the north edge in four pairs, and the lane pins along the south
+edge.
 
 ## Releases
 
@@ -30,8 +31,8 @@ router moved the wires of 14 neighbouring nets.
 
 | Release | Commit | Sign-off configuration | Run | Result |
 |---|---|---|---|---|
-| 1.0 | f47d25f | signoff/solan_rpb.toml | R11, R13 | SIGNOFF PASS, and with --release |
-| 1.1 | ae2718f | signoff/solan_rpb_odd_parity.toml | R13 | SIGNOFF PASS, and with --release |
+| 1.0 | f47d25f | signoff/solan_rpb.toml | R11, R13, R14 | SIGNOFF PASS, and with --release |
+| 1.1 | ae2718f | signoff/solan_rpb_odd_parity.toml | R13, R14 | SIGNOFF PASS, and with --release |
 
 The 1.0 RTL, bench and flow stages are unchanged at commit ae2718f, so
 `make signoff` rebuilds the 1.0 database, signs it off, applies the ECO
@@ -41,14 +42,15 @@ commit 5817df4), and the Integration Notes, section 11, list what changed
 for chip integration. The commits after ae2718f change only records,
 documents and the make target that draws the 1.1 picture.
 
-The figures below come from run R13, in a fresh clone with an empty build
-folder on 8 threads. It was made in two commands: `make route` at commit
-f026a8d, then `make signoff` once the clone was updated to ae2718f, where
-make found every 1.0 stage unchanged and signed off both releases. It was
-followed by `signoff run --release` of both configurations on its results,
-side by side, which gave SIGNOFF PASS with 30 checks passed for 1.0 and 31
-for 1.1 (29 min).
-The run is described in the Solan-RPB Release 1.1 ECO Record, section 6.
+The figures below come from run R14, `make signoff` in one go in a fresh
+clone of commit 363d95d with an empty build folder, on 8 threads (2 h 11
+min). It rebuilt and signed off 1.0, applied the ECO and signed off 1.1,
+with every own script passed on both, and `signoff run --release` of both
+configurations on its results then gave SIGNOFF PASS, with 30 checks
+passed for 1.0 and 31 for 1.1. Run R13 had made the same databases, byte
+for byte, in two commands (`make route` at f026a8d, then `make signoff` at
+ae2718f), and its --release runs gave SIGNOFF PASS for both too. The runs
+are described in the Solan-RPB Release 1.1 ECO Record, section 6.
 
 The RTL is frozen at commit f09845f, which set the elastic-buffer depth to
 7. Synthesis gives 55,190 logic cells (58,708 with buffers and ties),
@@ -60,7 +62,7 @@ The targets of the requirements and the measured results of release 1.1
 are listed below. Every figure that rests on the SRAM's typical-only view
 is an estimate.
 
-| Target | Required | Measured in R13, release 1.1 | Check | State |
+| Target | Required | Measured in R14, release 1.1 | Check | State |
 |---|---|---|---|---|
 | core_clk | 1.0 GHz at SS, 5% OCV, 30 / 8 ps uncertainty | setup +9.2 ps at SS (out0_data[10]; registers +13.9 ps), hold +5.0 ps at FF | sign-off | met |
 | Shift mode | 200 MHz scan_clk, 30 / 8 ps | setup and hold met at SS, TT and FF | sign-off | met |
@@ -89,9 +91,9 @@ is an estimate.
 | Hand-off views | timing models against flat timing | every judged figure within 5.7 ps | views-check | met |
 | Power | (reported) | 89.7 mW at TT, 62.9 mW of it in the macros (estimate) | sign-off | reported |
 
-Release 1.0 gave the same figures in R13 as in R11, where they are listed
-in the Integration Notes, section 2.3, since the ECO moved no timing,
-clock or lane figure by more than 0.1 ps.
+Release 1.0 gave the same figures in R13 and R14 as in R11, where they are
+listed in the Integration Notes, section 2.3, since the ECO moved no
+timing, clock or lane figure by more than 0.1 ps.
 
 Nothing fails. Two questions stay open with the block owner. The
 forwarded clocks' 1 ps of uncertainty, which the locked limits give for
@@ -151,17 +153,16 @@ the four-state check and the comparison of the timing models with flat
 timing (`make views-check`). Beside that it synthesizes the patched copy
 and applies the release 1.1 ECO stage to the 1.0 final database (`make
 eco-gds`), and then runs the same steps on the ECO database with the 1.1
-configuration (`make eco-signoff`). It fails if any of them failed. In run
-R13 the 1.0 flow took 66 min and make signoff 67 min more, on 8 threads.
-The flow stages are also run alone (`make synth`, `make floorplan`, `make
-place`, `make cts`, `make route`), `make flow-clocks` reports the trees
-and lanes from the flow's own view, `make flow-picture` and `make
-eco-picture` draw the routed layouts of 1.0 and 1.1 into runs/, `make
-power-sources` writes the supply feed points of the sign-off configuration
-from the power grid, and `make model` runs the protocol model outside CI.
-Build results go to build/, which may be a link to a cache folder. The
-project's own test inputs are in tests/cases/, one folder a test
-(tests/README.md).
+configuration (`make eco-signoff`). It fails if any of them failed. From a
+fresh clone it took 2 h 11 min on 8 threads (run R14). The flow stages are
+also run alone (`make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`), `make flow-clocks` reports the trees and lanes from the
+flow's own view, `make flow-picture` and `make eco-picture` draw the
+routed layouts of 1.0 and 1.1 into runs/, `make power-sources` writes the
+supply feed points of the sign-off configuration from the power grid, and
+`make model` runs the protocol model outside CI. Build results go to
+build/, which may be a link to a cache folder. The project's own test
+inputs are in tests/cases/, one folder a test (tests/README.md).
 
 A CI run of `.ci/run` from a clean clone, with an empty environment apart
 from PATH, passed in 20 min 1 s on commit ae2718f while run R13 shared the
