@@ -45,6 +45,13 @@ views: route
 include eco/eco.mk
 
 # ============================================================================
+# Release 1.2: spare cells on the release 1.1 layout
+# ============================================================================
+
+include eco/spares.mk
+include eco/layers.mk
+
+# ============================================================================
 # Constraints on the placed database
 # ============================================================================
 
@@ -55,7 +62,7 @@ early: place
 # Continuous integration
 # ============================================================================
 
-test: function eco-function xcheck gray-pointer flow-ci early
+test: function eco-function spares-function xcheck gray-pointer flow-ci early
 
 # ============================================================================
 # Sign-off: the flow to GDS, the command, then the project's own checks
@@ -64,13 +71,13 @@ test: function eco-function xcheck gray-pointer flow-ci early
 # Every part runs whatever an earlier one found, and the target fails if any
 # of them failed. The command's figures go to runs/signoff.csv. The views
 # come first, since the command holds the committed ones to them. The
-# release 1.1 ECO is laid out beside the 1.0 sign-off and signed off after
-# it.
+# release 1.1 ECO and the release 1.2 spares are laid out beside the 1.0
+# sign-off, and each release is signed off after it in turn.
 FLOW_FINAL := $(FLOW_RESULTS)/6_final
 
 signoff: route
 	@status=0; \
-	$(MAKE) --no-print-directory eco-synth eco-gds > build/eco_layout.log 2>&1 & layout=$$!; \
+	$(MAKE) --no-print-directory eco-synth eco-gds spares-gds > build/eco_layout.log 2>&1 & layout=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	checks/run.sh $(FLOW_FINAL).odb $(FLOW_FINAL).spef || status=1; \
@@ -80,6 +87,7 @@ signoff: route
 	wait $$layout || status=1; \
 	cat build/eco_layout.log; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory spares-signoff || status=1; \
 	exit $$status
 
 # The committed feed points change only through their generator.

@@ -622,3 +622,112 @@ cells added, removed, moved and resized, and nets routed again. The
 equivalence check proves the edited layout against the patched RTL. The
 1.1 hand-off views are built from the ECO database by the same steps as
 those of 1.0, and are committed under views/release_1_1.
+
+15. Spare cells of release 1.2
+==============================
+
+Release 1.2 adds spare cells to the release 1.1 layout, so that a later
+functional fix can be made in metal and vias alone. Its function, boundary
+and timing are those of release 1.1. The spares are placed by one scripted
+stage (flow/scripts/eco_spares.tcl) on the 1.1 final database as make
+rebuilds it, with the plan below held in flow/settings_spares.tcl.
+
+15.1 Group contents
+-------------------
+
+The routed 1.1 layout holds 72,290 logic cells (the stage's mix report).
+The functions that a fix most often needs, their counts in 1.1 and the
+drive that the design mostly uses are listed below. Every spare is LVT, so
+that the SLVT share does not grow.
+
+===============  ============  ==================  ==================  =====
+Function         Cells in 1.1  Most used drive     Spare cell          Group
+===============  ============  ==================  ==================  =====
+inverter         11,359        x1 (98%)            INVx1               3
+buffer           16,383        x2 (84%)            BUFx2               2
+NAND2            2,652         x1 (99%)            NAND2x1             2
+NOR2             1,519         x1 (99%)            NOR2x1              2
+AND-OR 2-2       3,227         AO22x2 (89%)        AO22x2              2
+OR-AND 2-2       46            OA22x2 and OAI22x1  OA22x2              1
+XOR2             317           x1 (61%)            XOR2x1              1
+XNOR2            1,240         x1 (59%)            XNOR2x1             1
+scan flop        16,362        x1 (93%)            SDFHx1              2
+tie low          24            x1                  TIELOx1             2
+===============  ============  ==================  ==================  =====
+
+The kit has no 2:1 select cell, and an AO22 with an inverter on one select
+input makes one, so the group holds two AO22 and three inverters. The
+scan flop is the design's own, so that a used spare can join a chain in
+metal. A group holds 16 spares and 2 tie cells, 8.26 um of row in all.
+
+15.2 Number and places
+----------------------
+
+The groups are spread over three kinds of region, each found from the
+floorplan by query: the logic band below the bank row, the four 16 um
+channels between the back-to-back pairs, and the two side strips between
+the bank row and the core's edges. Each region is cut into the fewest
+equal tiles whose corners lie within the reach of the tile's centre, and
+each tile gets one group at its centre. The reach is 30 um in the band and
+side strips. In the channels it is 15 um, since the channels hold the bank
+select and read data registers, and the writer's bank select is the
+register critical path, so a fix there finds a spare close by.
+
+==========  ======================  =====  =====  ==========================
+Region      Size                    Reach  Tiles  Tile, centre to corner
+==========  ======================  =====  =====  ==========================
+band        354.24 x 89.88 um       30 um  9 x 2  39.36 x 44.94 um, 29.87 um
+channel     13.84 x 85.08 um, 4     15 um  1 x 4  13.84 x 21.27 um, 12.69 um
+side strip  11.02 x 85.08 um, 2     30 um  1 x 2  11.02 x 42.54 um, 21.98 um
+==========  ======================  =====  =====  ==========================
+
+This gives 38 groups (18 in the band, 16 in the channels and 4 in the side
+strips), 684 cells in all, or 0.95% of the 72,290 logic cells. The spares
+and ties take 84.77 um2, 0.76% of the cell area of release 1.1. Their
+leakage at the SS corner is 7.5 uW by the stage's power report. With the
+groups placed, the farthest logic cell lies 30.37 um from the centre of
+the nearest group.
+
+Each cell of a group takes free sites on a stretch of abutting fill and
+decap cells, within 12 um of rows of the group's point, largest cell
+first. A spare under another net's M1 or M2 wire, or within one M2 pitch
+of its V1 or V2 cut, would make the router move that net to reach the
+spare's pins. A site clear of such wires is therefore taken where one lies
+at most 6 um farther from the point than the nearest site. The fill under
+each spare is taken out, and the gaps beside it are filled again after
+routing. No placed cell of release 1.1 moves, and every spare is locked.
+
+15.3 Connection and names
+-------------------------
+
+Every spare input is tied to one of the group's two tie nets, a whole cell
+at a time, so that neither net has more than 19 loads. A later change cuts
+a pin off its tie net and connects the signal in metal and vias alone.
+Spare outputs are left open, and a spare flop's clock pin is tied low, so
+no clock tree changes. The spare flops join no scan chain.
+
+Spares are named spare_<group>_<function>_<index>, with groups g00 to g37,
+functions inv, buf, nand2, nor2, ao22, oa22, xor2, xnor2, sdfh and tie, and
+tie nets spare_<group>_low_<index>. The stage sets every spare and tie net
+to be kept (dont_touch), so that no later repair or buffer removal changes
+them. The floorplan and scan check accepts a cell under this name only if
+it is the plan's cell for the function in its name, lies outside every
+bank halo, is locked and kept, has every input on a tie cell of its own
+group and has its outputs open. The scan shift test leaves spare flops out
+by name and fails if one is on a chain.
+
+15.4 Sign-off
+-------------
+
+Release 1.2 has its own sign-off configuration
+(signoff/solan_rpb_spares.toml), which includes the same locked limits and
+names the patched RTL, bench and synthesized netlist of release 1.1, since
+the function is that of 1.1. Its [frozen] table holds ports, pins, pin
+order, outline, placement, clock tree and logic to the 1.1 final database.
+The check accepts the unconnected spare gates in logic and clock tree, but
+counts each spare flop there as an added register and tree sink, so the
+spare flops are listed as an exception with that reason. Its goals bound
+the edit by the cells added and the nets that the router moves, as derived
+in the Solan-RPB Release 1.2 Spare Cell Record. The 1.2 hand-off views and
+the spare map are built from the 1.2 database and committed under
+views/release_1_2.

@@ -175,9 +175,11 @@ flow-clocks:
 
 # The routed layout picture that runs/ keeps
 FLOW_PICTURE ?= runs/solan_rpb_routed.png
+PICTURE_SPARES ?= 0
 
 flow-picture:
 	@QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(abspath $(FLOW_PICTURE)) \
+	  PICTURE_SPARES=$(PICTURE_SPARES) \
 	  openroad -no_init -exit flow/scripts/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || \
 	  { tail -n 20 $(FLOW_LOGS)/picture.log; exit 1; }
 	@ls -l $(FLOW_PICTURE)

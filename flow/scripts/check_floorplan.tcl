@@ -192,6 +192,8 @@ foreach inst [$block getInsts] {
 }
 if {$off_row == 0} {
   check "bank halo, cells" [expr {$close == 0}] "$close cells within $floorplan(halo) um of a bank"
+} else {
+  check "bank halo, cells" note "not judged, $off_row cells are not yet on rows"
 }
 
 # ============================================================================
@@ -327,14 +329,17 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Every point of a routed wire lies on the layer of its segment or via end.
 set signal_level 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia]} {
-      set signal_level [expr {max($signal_level, [[$shape getTechLayer] getRoutingLevel])}]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_RECT} {
+      set signal_level [expr {max($signal_level, [[$decoder getLayer] getRoutingLevel])}]
     }
   }
 }
@@ -358,6 +363,90 @@ foreach layer $target(power_layers) {
   }
 }
 check "M8 and M9 carry the power mesh" $mesh_ok "supply layers [dict keys $supply_layers]"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# A cell named as a spare must be the plan's cell for the function in its
+# name, sit outside every bank halo, be locked and kept, and have every
+# input on a tie cell of its own group and its outputs open. Only cells
+# that pass are left out of the scan and constraint checks below.
+source flow/settings_spares.tcl
+set spare_master [dict create tie $spares(tie)]
+foreach entry $spares(group) {
+  dict set spare_master [lindex $entry 0] [lindex $entry 1]
+}
+
+proc spare_fault {inst} {
+  global spare_master
+  set name [$inst getName]
+  if {![regexp {^spare_(g\d+)_([a-z0-9]+)_\d+$} $name -> group function] || ![dict exists $spare_master $function]} {
+    return "name outside the pattern spare_<group>_<function>_<index>"
+  }
+  if {[[$inst getMaster] getName] ne [dict get $spare_master $function]} {
+    return "[[$inst getMaster] getName] is not the $function cell"
+  }
+  if {[near_bank [$inst getBBox]]} {
+    return "inside a bank halo"
+  }
+  if {[$inst getPlacementStatus] ne "LOCKED" || ![$inst isDoNotTouch]} {
+    return "not locked and kept"
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net  [$iterm getNet]
+    set pin  [$mterm getName]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$function eq "tie"} {
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2 || [llength [$net getBTerms]] > 0} {
+          return "tie output $pin drives no spare"
+        }
+        foreach load [$net getITerms] {
+          if {![string match spare_${group}_* [[$load getInst] getName]]} {
+            return "tie output $pin drives [[$load getInst] getName] outside the group"
+          }
+        }
+      } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        return "output $pin is not open"
+      }
+      continue
+    }
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match spare_${group}_tie_* [[$driver getInst] getName]] ||
+        [[[$driver getInst] getMaster] getName] ne [dict get $spare_master tie]} {
+      return "input $pin is not tied within its group"
+    }
+  }
+  return ""
+}
+
+set spare_ok {}
+set spare_bad {}
+set spare_count {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set fault [spare_fault $inst]
+  if {$fault eq ""} {
+    dict set spare_ok [$inst getName] 1
+    regexp {^spare_g\d+_([a-z0-9]+)_} [$inst getName] -> function
+    dict incr spare_count $function
+  } else {
+    lappend spare_bad "[$inst getName]: $fault"
+  }
+}
+if {[dict size $spare_ok] + [llength $spare_bad] == 0} {
+  check "spare cells" note "none in this database"
+} else {
+  check "spare cells" [expr {[llength $spare_bad] == 0}] \
+    [expr {[llength $spare_bad] ? "[llength $spare_bad] faulty, first [lindex $spare_bad 0]" :
+           "[dict size $spare_ok] tied and open ($spare_count)"}]
+}
 
 # ============================================================================
 # Scan flops and supplies
@@ -394,6 +483,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
+  if {[dict exists $spare_ok [$inst getName]]} {
+    continue
+  }
   if {[string match SDFH* [$master getName]]} {
     incr scan
     if {[[$inst findITerm SI] getNet] eq "NULL" ||
@@ -428,6 +520,7 @@ utl::redirectFileEnd
 set setup [open $reports/flow_check_setup.rpt]
 set heading  ""
 set problems {}
+set spare_items {}
 foreach line [split [read $setup] \n] {
   if {[regexp {^Warning: (.*)} $line -> heading]} {
     if {![string match *unconstrained* $heading]} {
@@ -439,9 +532,19 @@ foreach line [split [read $setup] \n] {
   if {$item eq "" || ([string match *unconstrained* $heading] && [dict exists $clock_ports $item])} {
     continue
   }
+  # A spare flop's clock pin is tied low, so it is an unclocked register.
+  if {[dict exists $spare_ok [regsub {/[^/]*$} $item ""]]} {
+    dict incr spare_items $heading
+    continue
+  }
   dict lappend problems $heading $item
 }
 close $setup
+dict for {heading count} $spare_items {
+  if {[dict exists $problems $heading] && [llength [dict get $problems $heading]] == 0} {
+    dict unset problems $heading
+  }
+}
 set summary {}
 dict for {heading items} $problems {
   lappend summary "[llength $items] under '$heading' ([lindex $items 0])"

@@ -128,10 +128,23 @@ awk '
 ' "$netlist" > "$build/netlist.v" 2> "$build/removed.txt" || fail "cannot copy $netlist"
 echo "Physical cells left out: $(cat "$build/removed.txt")"
 
-# Every scan flop must sit on exactly one chain
-awk '$1 ~ /^SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+$/ { name = $2; sub(/^\\/, "", name); print name }' \
-  "$build/netlist.v" | sort > "$build/netlist_flops.txt"
+# Every scan flop must sit on exactly one chain. Spare flops, named
+# spare_<group>_sdfh_<index>, must sit on none.
+: > "$build/spare_flops.txt"
+awk -v spares="$build/spare_flops.txt" '
+  $1 ~ /^SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+$/ {
+    name = $2
+    sub(/^\\/, "", name)
+    if (name ~ /^spare_g[0-9]+_sdfh_[0-9]+$/)
+      print name > spares
+    else
+      print name
+  }
+' "$build/netlist.v" | sort > "$build/netlist_flops.txt"
 sort "$build/chain_flops.txt" > "$build/chain_flops_sorted.txt"
+spare_chained=$(sort "$build/spare_flops.txt" | comm -12 - "$build/chain_flops_sorted.txt" | wc -l)
+echo "Spare flops: $(wc -l < "$build/spare_flops.txt"), $spare_chained of them on chains"
+[ "$spare_chained" -eq 0 ] || fail "$spare_chained spare flops are listed on a chain"
 unchained=$(comm -23 "$build/netlist_flops.txt" "$build/chain_flops_sorted.txt" | wc -l)
 unknown=$(comm -13 "$build/netlist_flops.txt" "$build/chain_flops_sorted.txt" | wc -l)
 echo "Scan flops: $(wc -l < "$build/netlist_flops.txt") in the netlist, $(wc -l < "$build/chain_flops.txt") on chains"

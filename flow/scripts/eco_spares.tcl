@@ -1,0 +1,649 @@
+# ============================================================================
+# eco_spares.tcl         Spare cell groups on the release 1.1 layout
+# ============================================================================
+
+set start [clock seconds]
+source flow/scripts/load_corners.tcl
+source flow/settings_spares.tcl
+
+# The stage starts from the release 1.1 final database and writes beside it.
+set results $::env(SPARE_START)
+load_corners 6_final.odb 1
+
+# With both corners loaded, a forwarded clock's latency mixes them, so the
+# outbound ports are left out of this session's figures and judged one
+# corner at a time.
+set_false_path -to [get_ports out*]
+
+set spare_results $::env(FLOW_RESULTS)
+set spare_reports $::env(FLOW_REPORTS)
+file mkdir $spare_results
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+foreach layer {M8 M9} {
+  set_layer_rc -layer $layer -resistance $route(${layer}_resistance)
+}
+define_process_corner -ext_model_index 0 X
+
+proc timing_figures {label} {
+  global corners
+  set figures {}
+  foreach scene $corners {
+    set setup [sta::worst_slack -max -scene $scene]
+    set hold  [sta::worst_slack -min -scene $scene]
+    utl::info FLW 401 [format "%-6s %-4s setup WNS %7.2f ps  TNS %9.1f ps  hold WNS %7.2f ps  TNS %9.1f ps" \
+      $label $scene $setup [sta::total_negative_slack -max -scene $scene] \
+      $hold [sta::total_negative_slack -min -scene $scene]]
+    lappend figures $setup $hold
+  }
+  return $figures
+}
+
+# ============================================================================
+# Timing before
+# ============================================================================
+
+foreach scene $corners {
+  read_spef -corner $scene $results/6_final.spef
+}
+set before [timing_figures before]
+
+# ============================================================================
+# Cell mix of release 1.1
+# ============================================================================
+
+# Logic cells by function, drive and flavour, from which the group's mix
+# and drives are chosen
+set mix {}
+foreach inst [$block getInsts] {
+  if {![regexp {^([A-Z0-9]+?)(x[0-9a-zA-Z]+)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> function drive flavour] ||
+      [regexp {^(FILLER|DECAP|TAPCELL)} $function]} {
+    continue
+  }
+  dict incr mix "$function $drive $flavour"
+}
+set file [open $spare_reports/spare_mix.rpt w]
+puts $file [format "%-10s %-8s %8s %8s %8s" function drive LVT SLVT total]
+set logic_cells 0
+foreach key [lsort -unique [lmap {key count} $mix {lrange $key 0 1}]] {
+  set lvt  [expr {[dict exists $mix "$key L"] ? [dict get $mix "$key L"] : 0}]
+  set slvt [expr {[dict exists $mix "$key SL"] ? [dict get $mix "$key SL"] : 0}]
+  puts $file [format "%-10s %-8s %8d %8d %8d" {*}$key $lvt $slvt [expr {$lvt + $slvt}]]
+  incr logic_cells [expr {$lvt + $slvt}]
+}
+puts $file [format "%-19s %8s %8s %8d" all "" "" $logic_cells]
+close $file
+
+# ============================================================================
+# Group points
+# ============================================================================
+
+# The logic band lies below the bank row, the channels between its
+# back-to-back pairs, and the side strips between the row and the core's
+# edges. Each region is cut into the fewest tiles whose corners lie within
+# the reach of the tile's centre, and each tile gets one group there.
+set core  [$block getCoreArea]
+set halo  [expr {round($floorplan(halo) * $dbu)}]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $floorplan(macro)} {
+    lappend banks [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+  }
+}
+set banks [lsort -integer -index 0 $banks]
+if {[llength $banks] != 2 * $floorplan(pairs)} {
+  utl::error FLW 402 "Found [llength $banks] banks, not [expr {2 * $floorplan(pairs)}]."
+}
+set row_bottom [expr {[tcl::mathfunc::min {*}[lmap bank $banks {lindex $bank 2}]] - $halo}]
+
+set regions {}
+lappend regions [list band [$core xMin] [$core yMin] [$core xMax] $row_bottom $spares(reach)]
+lappend regions [list side [$core xMin] $row_bottom [expr {[lindex $banks 0 0] - $halo}] [$core yMax] $spares(reach)]
+foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] {
+  if {[lindex $east 0] > [lindex $west 1]} {
+    lappend regions [list channel [expr {[lindex $west 1] + $halo}] $row_bottom \
+                                  [expr {[lindex $east 0] - $halo}] [$core yMax] $spares(channel_reach)]
+  }
+}
+lappend regions [list side [expr {[lindex $banks end 1] + $halo}] $row_bottom [$core xMax] [$core yMax] $spares(reach)]
+
+proc tiles {width height reach} {
+  set best {}
+  for {set columns 1} {$columns <= 100} {incr columns} {
+    set half_width [expr {$width / (2.0 * $columns)}]
+    if {$half_width >= $reach} {
+      continue
+    }
+    set rows [expr {int(ceil($height / (2.0 * sqrt($reach ** 2 - $half_width ** 2))))}]
+    if {$best eq "" || $columns * $rows < [lindex $best 0] * [lindex $best 1]} {
+      set best [list $columns $rows]
+    }
+  }
+  return $best
+}
+
+set groups {}
+set plan [open $spare_reports/spare_plan.rpt w]
+puts $plan [format "%-8s %10s %10s %10s %10s %6s %8s %8s %9s" region x0 y0 x1 y1 reach columns rows corner]
+foreach region $regions {
+  lassign $region kind x0 y0 x1 y1 reach
+  set width  [expr {($x1 - $x0) / double($dbu)}]
+  set height [expr {($y1 - $y0) / double($dbu)}]
+  lassign [tiles $width $height $reach] columns rows
+  set far_corner [expr {hypot($width / $columns, $height / $rows) / 2}]
+  puts $plan [format "%-8s %10.3f %10.3f %10.3f %10.3f %6.1f %8d %8d %9.2f" $kind \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+    [expr {$y1 / double($dbu)}] $reach $columns $rows $far_corner]
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / double($columns))}]
+      set y [expr {round($y0 + ($row + 0.5) * ($y1 - $y0) / double($rows))}]
+      lappend groups [list [format g%02d [llength $groups]] $kind $x $y]
+    }
+  }
+}
+utl::info FLW 403 "[llength $groups] spare groups in [llength $regions] regions."
+
+# ============================================================================
+# Free sites
+# ============================================================================
+
+# A run is a stretch of one row covered by abutting fill and decap cells.
+# Spares go only on runs, so no placed cell of 1.1 moves.
+set fill_masters {}
+foreach name $route(fill_cells) {
+  dict set fill_masters $name 1
+}
+set fills {}
+foreach inst [$block getInsts] {
+  if {[dict exists $fill_masters [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend fills [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set runs {}
+dict for {y row} $fills {
+  set run {}
+  foreach fill [lsort -integer -index 0 $row] {
+    lassign $fill x0 x1 inst
+    if {$run ne "" && $x0 == [lindex $run 2]} {
+      lset run 2 $x1
+      lset run 4 [concat [lindex $run 4] [list $inst]]
+    } else {
+      if {$run ne ""} {
+        lappend runs $run
+      }
+      set run [list $y $x0 $x1 [$inst getOrient] [list $inst]]
+    }
+  }
+  lappend runs $run
+}
+set site   [[[lindex [$block getRows] 0] getSite] getWidth]
+set height [[[lindex [$block getRows] 0] getSite] getHeight]
+utl::info FLW 404 "[llength $runs] fill runs in [dict size $fills] rows."
+
+# ============================================================================
+# Spare placement
+# ============================================================================
+
+# Every cell of a group takes the free sites nearest the group's point,
+# largest cell first. The fill under it is taken out.
+set members {}
+foreach entry $spares(group) {
+  lassign $entry function cell count
+  for {set index 0} {$index < $count} {incr index} {
+    lappend members [list $function $cell $index]
+  }
+}
+for {set index 0} {$index < $spares(ties)} {incr index} {
+  lappend members [list tie $spares(tie) $index]
+}
+set members [lsort -decreasing -command {apply {{a b} {
+  expr {[[[ord::get_db] findMaster [lindex $a 1]] getWidth] - [[[ord::get_db] findMaster [lindex $b 1]] getWidth]}
+}}} $members]
+
+# ============================================================================
+# Wires over the free sites
+# ============================================================================
+
+# A spare under another net's M1 or M2 wire, or beside its V1 or V2 cut,
+# would make the router move that net to reach the spare's pins. Such wires
+# are collected for the rows near each group, and the spares take sites
+# clear of them where the reach allows.
+set window  [expr {round($spares(window) * $dbu)}]
+set span    [expr {round($spares(span) * $dbu)}]
+set clear   [expr {round($spares(clearance) * $dbu)}]
+set detour  [expr {round($spares(detour) * $dbu)}]
+set row_y0  [$core yMin]
+set watched {}
+foreach group $groups {
+  lassign $group name kind gx gy
+  for {set y [expr {$gy - $window - $height}]} {$y <= $gy + $window} {incr y $height} {
+    set row [expr {$row_y0 + (($y - $row_y0) / $height) * $height}]
+    dict lappend watched $row [list [expr {$gx - $span}] [expr {$gx + $span}]]
+  }
+}
+
+proc cover {x0 y0 x1 y1} {
+  global watched covered beside row_y0 height
+  set first [expr {$row_y0 + (($y0 - $row_y0) / $height) * $height}]
+  for {set row $first} {$row < $y1} {incr row $height} {
+    if {![dict exists $watched $row]} {
+      continue
+    }
+    foreach range [dict get $watched $row] {
+      if {$x1 >= [lindex $range 0] && $x0 <= [lindex $range 1]} {
+        dict lappend covered $row [list $x0 $x1]
+        dict lappend beside $row [list $x0 $x1 $::wire_net]
+        break
+      }
+    }
+  }
+}
+
+set covered {}
+set beside  {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set wire_net [$net getName]
+  $decoder begin [$net getWire]
+  set previous {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+      set layer [[$decoder getLayer] getName]
+      if {$previous ne "" && $layer in {M1 M2}} {
+        lassign $previous xa ya
+        lassign $point xb yb
+        set half [expr {[[$decoder getLayer] getWidth] / 2}]
+        cover [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half + 1}] \
+              [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half - 1}]
+      }
+      set previous $point
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      if {$previous ne "" && [[$via getBottomLayer] getName] in {M1 M2}} {
+        set box [$via getBBox]
+        lassign $previous xa ya
+        cover [expr {$xa + [$box xMin]}] [expr {$ya + [$box yMin] + 1}] \
+              [expr {$xa + [$box xMax]}] [expr {$ya + [$box yMax] - 1}]
+      }
+    } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                              $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    }
+  }
+}
+
+# Each row's covered stretches, widened by the clearance, merged and sorted
+dict for {row wires} $covered {
+  set merged {}
+  foreach wire [lsort -integer -index 0 $wires] {
+    set lo [expr {[lindex $wire 0] - $clear}]
+    set hi [expr {[lindex $wire 1] + $clear}]
+    if {[llength $merged] && $lo <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max($hi, [lindex $merged end 1])}]
+    } else {
+      lappend merged [list $lo $hi]
+    }
+  }
+  dict set covered $row $merged
+}
+
+# Free stretches of a run, as {x0 x1} pairs on the site grid
+proc clear_stretches {y x0 x1} {
+  global covered site
+  if {![dict exists $covered $y]} {
+    return [list [list $x0 $x1]]
+  }
+  set stretches {}
+  set a $x0
+  foreach wire [dict get $covered $y] {
+    lassign $wire lo hi
+    if {$hi <= $a} {
+      continue
+    }
+    if {$lo >= $x1} {
+      break
+    }
+    set left [expr {$a + (($lo - $a) / $site) * $site}]
+    if {$left > $a} {
+      lappend stretches [list $a $left]
+    }
+    set a [expr {max($a, $x0 + (($hi - $x0 + $site - 1) / $site) * $site)}]
+  }
+  if {$a < $x1} {
+    lappend stretches [list $a $x1]
+  }
+  return $stretches
+}
+
+global_route -start_incremental
+
+set removed {}
+set placed  {}
+set under   0
+foreach group $groups {
+  lassign $group name kind gx gy
+  set nearby {}
+  set options {}
+  for {set index 0} {$index < [llength $runs]} {incr index} {
+    lassign [lindex $runs $index] y x0 x1
+    if {abs($y + $height / 2 - $gy) <= $window && $x1 > $gx - $span && $x0 < $gx + $span} {
+      lappend nearby $index
+      dict set options $index [clear_stretches $y $x0 $x1]
+    }
+  }
+  foreach member $members {
+    lassign $member function cell index
+    set master [$db findMaster $cell]
+    set width  [$master getWidth]
+    set best  {}
+    set under_best {}
+    foreach run_index $nearby {
+      lassign [lindex $runs $run_index] y x0 x1 orient
+      if {$x1 - $x0 < $width} {
+        continue
+      }
+      foreach stretch [concat [list [list $x0 $x1 1]] [dict get $options $run_index]] {
+        lassign $stretch a b covered_run
+        if {$b - $a < $width} {
+          continue
+        }
+        set x [expr {$a + round(($gx - $width / 2.0 - $a) / double($site)) * $site}]
+        set x [expr {min(max($x, $a), $b - $width)}]
+        set distance [expr {abs($x + $width / 2.0 - $gx) + abs($y + $height / 2.0 - $gy)}]
+        if {$covered_run eq ""} {
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $run_index $x]
+          }
+        } elseif {$under_best eq "" || $distance < [lindex $under_best 0]} {
+          set under_best [list $distance $run_index $x]
+        }
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > [lindex $under_best 0] + $detour} {
+      if {$under_best eq ""} {
+        utl::error FLW 405 "No free sites for $cell of group $name within $spares(window) um."
+      }
+      set best $under_best
+      incr under
+    }
+    lassign $best distance run_index x
+    lassign [lindex $runs $run_index] y x0 x1 orient run_fills
+
+    set left  {}
+    set right {}
+    foreach fill $run_fills {
+      set box [$fill getBBox]
+      if {[$box xMax] <= $x} {
+        lappend left $fill
+      } elseif {[$box xMin] >= $x + $width} {
+        lappend right $fill
+      } else {
+        lappend removed [list [$fill getName] [[$fill getMaster] getName]]
+        odb::dbInst_destroy $fill
+      }
+    }
+    lset runs $run_index [list $y $x0 $x $orient $left]
+    lappend runs [list $y [expr {$x + $width}] $x1 $orient $right]
+    lappend nearby [expr {[llength $runs] - 1}]
+    dict set options $run_index [clear_stretches $y $x0 $x]
+    dict set options [expr {[llength $runs] - 1}] [clear_stretches $y [expr {$x + $width}] $x1]
+
+    set inst [odb::dbInst_create $block $master "spare_${name}_${function}_$index"]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    lappend placed [list $inst $name $function $index]
+  }
+}
+utl::info FLW 406 "[llength $placed] spare and tie cells placed and [llength $removed] fill cells taken out.\
+  $under cells lie under or beside another net's wire."
+
+# Nets of 1.1 with a wire or cut within the clearance of a spare, which the
+# router may move to reach the spare's pins
+set neighbours {}
+foreach entry $placed {
+  set box [[lindex $entry 0] getBBox]
+  set row [$box yMin]
+  if {![dict exists $beside $row]} {
+    continue
+  }
+  foreach wire [dict get $beside $row] {
+    lassign $wire lo hi name
+    if {$hi >= [$box xMin] - $clear && $lo <= [$box xMax] + $clear} {
+      dict set neighbours $name 1
+    }
+  }
+}
+utl::info FLW 413 "[dict size $neighbours] nets of release 1.1 lie within the clearance of a spare."
+
+# ============================================================================
+# Ties
+# ============================================================================
+
+# Each spare's inputs go to the tie net with fewer loads so far, a whole
+# cell at a time. A flop's clock pin is tied too, so no tree changes.
+set tie_nets {}
+foreach entry $placed {
+  lassign $entry inst name function index
+  if {$function eq "tie"} {
+    set net [odb::dbNet_create $block "spare_${name}_low_$index"]
+    $net setSigType SIGNAL
+    [$inst findITerm L] connect $net
+    dict set tie_nets $name $index [list $net 0]
+  }
+}
+foreach entry $placed {
+  lassign $entry inst name function index
+  if {$function eq "tie"} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend inputs $iterm
+    }
+  }
+  set target {}
+  dict for {tie entry} [dict get $tie_nets $name] {
+    if {$target eq "" || [lindex $entry 1] < [lindex [dict get $tie_nets $name $target] 1]} {
+      set target $tie
+    }
+  }
+  lassign [dict get $tie_nets $name $target] net loads
+  foreach iterm $inputs {
+    $iterm connect $net
+  }
+  dict set tie_nets $name $target [list $net [expr {$loads + [llength $inputs]}]]
+}
+# Kept from now on, so that no later repair or removal touches them
+foreach entry $placed {
+  [lindex $entry 0] setDoNotTouch 1
+}
+set new_nets {}
+dict for {name ties} $tie_nets {
+  dict for {tie entry} $ties {
+    [lindex $entry 0] setDoNotTouch 1
+    lappend new_nets [lindex $entry 0]
+  }
+}
+connect_supplies
+check_placement -verbose
+
+# ============================================================================
+# Route
+# ============================================================================
+
+set_routing_layers -signal $route(signal_layers) -clock $route(tree_layers)
+set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+global_route -end_incremental
+
+detailed_route \
+  -output_drc  $spare_reports/spare_drc.rpt \
+  -output_maze $spare_results/spare_maze.log \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+set violations [drt::detailed_route_num_drvs]
+set antennas   [check_antennas -report_file $spare_reports/spare_antennas.rpt]
+utl::info FLW 407 "Spare route: $violations violations, $antennas antenna violations."
+if {$violations > 0 || $antennas > 0} {
+  utl::error FLW 408 "The spare route left $violations violations and $antennas antenna violations."
+}
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+set before_fill [llength [$block getInsts]]
+filler_placement $route(fill_cells)
+set added_fill [expr {[llength [$block getInsts]] - $before_fill}]
+connect_supplies
+check_placement -verbose
+utl::info FLW 409 "$added_fill fill cells placed in the gaps beside the spares."
+
+# ============================================================================
+# Database, netlist and DEF
+# ============================================================================
+
+# As in the final stage, the database and DEF are written before
+# extraction, which drops the router's patches.
+write_db  $spare_results/6_final.odb
+write_def $spare_results/6_final.def
+
+set physical {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $spare_results/6_final.v
+
+# ============================================================================
+# Reach, area and leakage
+# ============================================================================
+
+# Group centre, the mean of its cells' centres
+set centres {}
+foreach entry $placed {
+  lassign $entry inst name
+  set box [$inst getBBox]
+  dict lappend centres $name [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set points {}
+dict for {name list} $centres {
+  set xs [lmap point $list {lindex $point 0}]
+  set ys [lmap point $list {lindex $point 1}]
+  lappend points [list $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Farthest logic cell from its nearest group
+set physical_masters {}
+foreach name $physical {
+  dict set physical_masters $name 1
+}
+set farthest {0 {}}
+set logic 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [dict exists $physical_masters [$master getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr logic
+  set box [$inst getBBox]
+  set cx  [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set cy  [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest 1e12
+  foreach point $points {
+    set nearest [expr {min($nearest, hypot($cx - [lindex $point 1], $cy - [lindex $point 2]))}]
+  }
+  if {$nearest > [lindex $farthest 0]} {
+    set farthest [list $nearest [$inst getName]]
+  }
+}
+
+set area 0.0
+set by_function {}
+foreach entry $placed {
+  lassign $entry inst name function
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  dict incr by_function "$function [$master getName]"
+}
+
+puts $plan ""
+puts $plan [format "%-6s %-8s %12s %12s %12s %12s %8s" group region point_x point_y centre_x centre_y cells]
+foreach group $groups point $points {
+  lassign $group name kind gx gy
+  puts $plan [format "%-6s %-8s %12.3f %12.3f %12.3f %12.3f %8d" $name $kind [expr {$gx / double($dbu)}] \
+    [expr {$gy / double($dbu)}] [expr {[lindex $point 1] / $dbu}] [expr {[lindex $point 2] / $dbu}] \
+    [llength [dict get $centres $name]]]
+}
+puts $plan ""
+puts $plan [format "%-8s %-24s %6s" function cell count]
+dict for {key count} $by_function {
+  puts $plan [format "%-8s %-24s %6d" {*}$key $count]
+}
+puts $plan ""
+puts $plan [format "spare and tie cells     %8d, %.2f %% of %d logic cells" [llength $placed] \
+  [expr {100.0 * [llength $placed] / $logic}] $logic]
+puts $plan [format "spare cell area         %8.2f um2" $area]
+puts $plan [format "farthest logic cell     %8.2f um from a group (%s)" [expr {[lindex $farthest 0] / $dbu}] [lindex $farthest 1]]
+puts $plan [format "tie nets                %8d" [llength $new_nets]]
+puts $plan [format "cells under a wire      %8d" $under]
+puts $plan [format "nets beside a spare     %8d" [dict size $neighbours]]
+puts $plan [format "fill cells taken out    %8d" [llength $removed]]
+puts $plan [format "fill cells placed       %8d" $added_fill]
+close $plan
+
+set file [open $spare_reports/fill_removed.txt w]
+foreach entry [lsort -index 0 $removed] {
+  puts $file [join $entry " "]
+}
+close $file
+utl::info FLW 410 [format "Farthest logic cell %.2f um from a spare group, %.2f um2 of spares." \
+  [expr {[lindex $farthest 0] / $dbu}] $area]
+
+# ============================================================================
+# Timing after
+# ============================================================================
+
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $spare_results/6_final.spef
+foreach scene $corners {
+  read_spef -corner $scene $spare_results/6_final.spef
+}
+set after [timing_figures after]
+
+utl::redirectFileBegin $spare_reports/spare_leakage.rpt
+report_power -corner slow -instances [get_cells spare_*]
+utl::redirectFileEnd
+
+utl::redirectFileBegin $spare_reports/6_final_timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+utl::redirectFileEnd
+
+foreach old $before new $after {
+  if {abs($new - $old) > $spares(timing_drift)} {
+    utl::warn FLW 411 [format "A worst slack moved from %.2f to %.2f ps." $old $new]
+  }
+}
+utl::info FLW 412 "Spare ECO: [expr {[clock seconds] - $start}] s in all."
