@@ -15,7 +15,8 @@ failing case, and the plan was changed as stated. Findings R1 to R13 come
 from the first review. S1 to S5 come from a second review of the plan and
 were settled in the Solan-RPB Interface Specification (sections 3, 4.3 to
 4.6, 5.2, 6.2 and 7). V1 and V2 come from a review of the release 1.0
-hand-off views.
+hand-off views, and V3 from a review of the release notes for chip
+integration.
 
 A serious finding breaks data, progress or a target in normal use. A minor
 one affects a rare case, the test mode or a simulation model only.
@@ -248,3 +249,16 @@ The findings, their fixes and the runs that cover them are listed below.
      - make views-check and four failing trials (Solan-RPB Hand-off Views
        Record, section 7)
      - passed on E1's database, each trial failed
+   * - V3
+     - No document said which layers a release changes. The 1.1 ECO swapped
+       64 gates, so it changed layers below M1 as well as metal and needed
+       more than a metal-only mask set.
+     - minor
+     - The Integration Notes' revision table gives, for 1.1 and 1.2, the
+       layers that each changed against the release before, from a
+       layer-by-layer comparison of the flattened GDS files
+       (flow/scripts/gds_layers.py, make layers-1-1 and layers-1-2).
+     - make layers-1-1, make layers-1-2 (run by make signoff), and their
+       failing trials (Solan-RPB Release 1.2 Spare Cell Record, section 7)
+     - ran in R15: 12 drawing layers changed in 1.1 and 21 in 1.2; each
+       trial failed or showed its change

@@ -19,13 +19,17 @@ The ports and every rule seen at them are defined in the Solan-RPB
 Interface Specification. The floorplan, clocking and test structure are
 described in the Solan-RPB Design Specification.
 
-Two releases are signed off. Release 1.1 differs from release 1.0 only in
+Three releases are made. Release 1.1 differs from release 1.0 only in
 the parity of the stored word, and was made as a functional ECO on the
-1.0 layout (section 11). The views and figures in these notes are those
-of run R13 from a fresh clone, whose sign-off command gave SIGNOFF PASS
-for both releases (section 2.3). Run R14, make signoff in one go from a
-fresh clone, built the same databases byte for byte. Each item that
-is still open stands in the sign-off pending list with its figure.
+1.0 layout. Release 1.2 adds spare cells to the 1.1 layout, so that later
+fixes can be metal-only (section 11). The views and figures in these
+notes are those of run R15, ``make signoff`` in one go from a fresh
+clone, which rebuilt and signed off all three releases (section 2.3).
+Its --release runs gave SIGNOFF PASS for 1.0 and 1.1. Release 1.2 gave
+SIGNOFF OPEN, and fails the release bars, on the sign-off command's
+constrained check alone, which reports the 76 spare flops as unclocked
+registers since their clock pins are tied low (section 11.3). Each item
+that is still open stands in the sign-off pending list with its figure.
 
 2. Hand-off views
 =================
@@ -67,8 +71,12 @@ Skew table    runs/r11_lane_skew.txt      offset of every outbound bit from
 The views of release 1.1 are built in the same way into
 build/views_odd_parity by ``make eco-views``, from the ECO database. Its
 LEF, Liberty models and pin file are committed under views/release_1_1,
-and its skew table is runs/r13_lane_skew_1_1.txt. The sign-off command
-holds each release's committed views equal to the rebuilt ones in its own
+and its skew table is runs/r13_lane_skew_1_1.txt. The views of release
+1.2 are built into build/views_spares by ``make spares-views`` from the
+1.2 database, with the spare map beside them. Its LEF, Liberty models,
+pin file and spare map are committed under views/release_1_2, and its
+skew table is runs/r15_lane_skew_1_2.txt. The sign-off command holds each
+release's committed views equal to the rebuilt ones in its own
 configuration.
 
 2.2 How the views are made
@@ -121,26 +129,27 @@ lane at SS and FF, are kept with the run records.
 2.3 Release figures
 -------------------
 
-The figures of release 1.1 are given below. All of them come from run R13
-and were measured on its ECO database by the sign-off command or by the
-project's own checks. Release 1.0 gave the same figures in R13, as in run
-R11, but for 0.05 ps of register setup and hold (Solan-RPB Release 1.1 ECO
-Record, section 6.2). The figures that rest on the SRAM's typical-only
+The figures of release 1.2 are given below. All of them come from run
+R15 and were measured on its 1.2 database by the sign-off command or by
+the project's own checks. Releases 1.0 and 1.1 gave the same figures in
+R15 as in runs R13 and R14, and release 1.2 differs from 1.1 by at most
+0.1 ps in any timing, clock or lane figure (Solan-RPB Release 1.2 Spare
+Cell Record, section 6). The figures that rest on the SRAM's typical-only
 view are estimates.
 
 ================================  ==============================================  ============
-Item                              Run R13                                         Check
+Item                              Run R15, release 1.2                            Check
 ================================  ==============================================  ============
 Setup, func                       +9.2 ps at SS (out0_data[10]), registers        sign-off
-                                  +13.9 ps, met at TT and FF
+                                  +13.8 ps, met at TT and FF
 Hold, func and shift              +5.0 ps at FF, met at SS and TT                 sign-off
 Inbound lanes                     setup and hold met on every inbound bit         sign-off
 Lane 0 offsets                    SS +34.8 / -31.5 ps, FF +17.3 / -20.1 ps        lane skew
 Lane 1 offsets                    SS +30.7 / -35.6 ps, FF +13.7 / -22.6 ps        lane skew
 Lane 2 offsets                    SS +34.8 / -30.8 ps, FF +17.5 / -19.9 ps        lane skew
-Lane 3 offsets                    SS +27.7 / -33.4 ps, FF +9.5 / -25.6 ps         lane skew
+Lane 3 offsets                    SS +27.7 / -33.4 ps, FF +9.6 / -25.6 ps         lane skew
 core_clk registers, SS            mean 290.0 ps, latest sink 311.9 ps,            clock trees
-                                  skew 48.3 ps
+                                  skew 48.2 ps
 core_clk registers, FF            mean 196.4 ps, latest sink 211.8 ps,            clock trees
                                   skew 34.3 ps
 rx_fclk trees, SS                 latest sink 121.6 to 143.9 ps, capture flop     clock trees
@@ -148,11 +157,14 @@ rx_fclk trees, SS                 latest sink 121.6 to 143.9 ps, capture flop   
 Scan chains 0 to 3                776 flops each, not inverted                    chain report
 Scan chains 4 and 10              1,104 flops each, not inverted                  chain report
 Scan chains 5 to 9 and 11 to 15   1,105 flops each, inverted                      chain report
-Scan shift                        every chain of the routed netlist passed        scan shift
+Scan shift                        every chain of the routed netlist passed,       scan shift
+                                  76 spare flops on none
+Spare cells                       684 in 38 groups, every logic cell within       spare stage
+                                  30.4 um of a group
 Slew and capacitance              met at every corner, worst slew 312.3 ps        sign-off
                                   against 320 ps at SS
 Clock slew                        56.2 ps at TT against 60 ps                     sign-off
-Static IR drop                    1.67% (11.7 mV) on VDD and 1.80%                sign-off
+Static IR drop                    1.68% (11.7 mV) on VDD and 1.80%                sign-off
                                   (12.6 mV) on VSS at TT, estimate
 Power                             89.7 mW at TT, 62.9 mW of it in the macros,     sign-off
                                   estimate
@@ -483,7 +495,34 @@ Release   Commit    Change
 1.1       ae2718f   odd parity of the stored word, made as a functional ECO
                     on the 1.0 layout. The abstract is that of the corrected
                     1.0 abstract
+1.2       1562af3   38 groups of spare cells added to the 1.1 layout, so that
+                    later fixes can be metal-only. Function, ports, pins,
+                    abstract and timing are those of 1.1
 ========  ========  ==========================================================
+
+The layers that each release changed against the release before are
+listed below. They come from a comparison of the flattened GDS files,
+layer by layer (flow/scripts/gds_layers.py, ``make layers-1-1`` and
+``make layers-1-2``, run by ``make signoff``), in run R15. Pin and label
+layers, which carry text only, are left out. Note that the GDS holds the
+SRAM macros as empty cells, so a change inside a macro would not show.
+
+=======  ======================================  ======================================
+Release  Changed layers                          Unchanged layers
+=======  ======================================  ======================================
+1.1      SDT, LISD, V0, M1 to M5, V1 to V4       well, fin, gate, GCut, active, N and P
+                                                 select, LIG, SLVT, LVT, V5 to V8, M6
+                                                 to M9
+1.2      GCut, active, LIG, LISD, SDT, V0,       well, fin, gate, N and P select, V7,
+         SLVT, LVT, M1 to M7, V1 to V6           M8, V8, M9
+=======  ======================================  ======================================
+
+Release 1.1 was therefore not metal-only. XOR2x1 and XNOR2x1 draw the
+same fin, gate and active shapes, but their local interconnect (LISD),
+its contacts (V0) and the SDT layer differ. Release 1.2 adds cells, so it
+changes the layers below M1 as well, including the LVT and SLVT implants
+where LVT spares took the place of SLVT fill. A later fix that uses only
+the spares of release 1.2 changes M1 and the layers above it alone.
 
 11.2 Release 1.1
 ----------------
@@ -519,4 +558,64 @@ SDC           equal                                        no
 Liberty       arc values within 0.03 ps                    yes
 Pin file      equal                                        no
 Skew table    runs/r13_lane_skew_1_1.txt                   yes
+============  ===========================================  ===============
+
+11.3 Release 1.2
+----------------
+
+Release 1.2 adds 38 groups of spare cells to the release 1.1 layout. The
+function, the ports and every rule at them are those of release 1.1, and
+so are the timing figures within 0.1 ps (section 2.3). A group holds three
+INVx1, two each of BUFx2, NAND2x1, NOR2x1, AO22x2 and SDFHx1, and one each
+of OA22x2, XOR2x1 and XNOR2x1, all LVT, with two TIELOx1 tie cells. The
+groups lie on a grid over the logic band, four in each 16 um channel
+between the bank pairs and two in each side strip, so that every logic
+cell has a group within about 30 um and each channel cell within about
+15 um (Solan-RPB Design Specification, section 15).
+
+Every spare input is tied to one of its group's two tie nets, and every
+output is open. A spare flop's clock pin is tied low and the flop is on
+no scan chain. The spares are named spare_<group>_<function>_<index> and
+the tie nets spare_<group>_low_<index>. Both are locked and kept in the
+database, so an ECO script must lift the keep on the cells and nets that
+it changes.
+
+The spare map, views/release_1_2/solan_rpb_spares.txt, lists every spare
+and tie cell with its cell, function, group, lower-left corner in um,
+orientation and tie net, and ends with the count by function. It is
+written by flow/scripts/spare_map.tcl from the 1.2 database, and the
+sign-off command holds it equal to the rebuilt one. To find the nearest
+spares of a function, for example NAND2 near (120, 60) um, sort the map by
+distance:
+
+::
+
+    awk -v x=120 -v y=60 '$3 == "nand2" { print ($5 - x) ^ 2 + ($6 - y) ^ 2, $1, $5, $6 }' \
+        views/release_1_2/solan_rpb_spares.txt | sort -n | head -3
+
+To use a spare, each input that the fix needs is cut from its tie net and
+connected to its signal, and the output is connected to its load. Unused
+inputs stay tied. A spare flop takes a clock net on its clock pin, and it
+can join a scan chain through its SI and SE pins. The fix then changes
+M1 and the layers above it alone.
+
+The 1.2 views are built by ``make spares-views`` from the 1.2 database,
+and the LEF, Liberty models, pin file and spare map are committed under
+views/release_1_2. The table below states which views changed and what
+chip integration must read again.
+
+============  ===========================================  ===============
+View          1.2 against 1.1                              Read again
+============  ===========================================  ===============
+GDS           684 cells added, fill around them, the       yes
+              wires of the tie nets and of 49
+              neighbouring nets
+LEF           equal                                        no
+Netlist       684 cells and 76 nets added                  yes
+SPEF          the tie nets and 49 neighbouring nets        yes
+SDC           equal                                        no
+Liberty       arc values within 0.33 ps                    yes
+Pin file      equal                                        no
+Spare map     new                                          yes
+Skew table    runs/r15_lane_skew_1_2.txt                   yes
 ============  ===========================================  ===============

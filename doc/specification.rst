@@ -689,8 +689,8 @@ groups placed, the farthest logic cell lies 30.37 um from the centre of
 the nearest group.
 
 Each cell of a group takes free sites on a stretch of abutting fill and
-decap cells, within 12 um of rows of the group's point, largest cell
-first. A spare under another net's M1 or M2 wire, or within one M2 pitch
+decap cells, in the rows within 12 um of the group's point and within
+20 um of it along the row, largest cell first. A spare under another net's M1 or M2 wire, or within one M2 pitch
 of its V1 or V2 cut, would make the router move that net to reach the
 spare's pins. A site clear of such wires is therefore taken where one lies
 at most 6 um farther from the point than the nearest site. The fill under

@@ -36,7 +36,9 @@ four-state check       no control output unknown after the 16-cycle reset
 =====================  ======================================================
 
 For release 1.1, ``make eco-signoff`` runs the same checks on the ECO
-database and its extracted parasitics, into build/checks_odd_parity. The
+database and its extracted parasitics, into build/checks_odd_parity, and
+for release 1.2 ``make spares-signoff`` runs them on the 1.2 database,
+into build/checks_spares, with the floorplan and scan check besides. The
 scan shift simulation reads the ECO netlist with the 1.0 chain report,
 since the ECO moves no flop, and the four-state check reads the patched
 RTL of the 1.1 design description.
@@ -119,7 +121,51 @@ core_clk figures are unchanged.
     FAIL clock_trees FF: 1 of 10 targets missed: core_clk skew 97.0 ps over 80
     [ERROR CHK-0008] 24 of the 776 sinks under g_rx_clock[0].u_rx_clock_mux/clock_select have no rx_fclk0 latency, g_lane[0].u_elastic_buffer/g_entry[1].entry[9]$_DFF_P_/CLK among them
 
-3. Open points
+3. Spare cells of release 1.2
+=============================
+
+Release 1.2 adds spare cells to the 1.1 layout (Solan-RPB Design
+Specification, section 15). Two checks were changed to accept them, each
+by the spares' name pattern only.
+
+The floorplan and scan check (flow/scripts/check_floorplan.tcl) takes a
+cell named spare_<group>_<function>_<index> as a spare only if it is the
+plan's cell for the function in its name, lies outside every bank halo,
+is locked and kept, has every input on a tie cell of its own group and has
+its outputs open. Only such spares are left out of the scan flop count
+and of check_setup's unclocked register pins. ``make spares-check`` runs
+the check on the 1.2 database, and ``make signoff`` runs it in
+``make spares-signoff``. To run on a routed database, the check now reads
+wire layers through the wire decoder, and it says when cells are not yet
+on rows instead of leaving the bank halo check out without a line.
+
+The scan shift simulation leaves flops named spare_<group>_sdfh_<index>
+out of the chain count and fails if one of them is listed on a chain.
+
+The trials below ran on the 1.2 database of run E3, each on a copy made by
+a scratch script, with the checks of commit 1562af3, and each failed as
+shown.
+
+=====================  ===============================================  ===========================
+Check                  Bad input                                        Result
+=====================  ===============================================  ===========================
+floorplan and scan     copy with spare_g20_inv_0 moved 0.54 um west     FAIL on bank halo, cells
+                       of lane 0's second bank, inside its halo         (1 cell) and spare cells
+                                                                        (inside a bank halo)
+floorplan and scan     copy with input A of spare_g00_nand2_0 cut       FAIL on spare cells (input
+                       from its tie net                                 A is not tied within its
+                                                                        group)
+scan shift             chain file copy with the first position of       FAIL, 1 spare flop listed
+                       chain 0 naming spare_g00_sdfh_0                  on a chain
+=====================  ===============================================  ===========================
+
+The tie net and the spare are both kept, so the trial script had to lift
+the keep on both before cutting the pin. On the E3 database itself the
+floorplan and scan check passed with every spare tied and open, and the
+scan shift simulation passed on all 16 chains with the 76 spare flops off
+them.
+
+4. Open points
 ==============
 
 The SDC does not limit slew on clock paths, so no clock slew script is

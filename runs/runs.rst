@@ -234,6 +234,39 @@ area is the cell area without macros.
      - 72,290
      - 11,206
 
+   * - E2
+     - before 1562af3
+     - the first spare stage on E1's 1.1 database, spares at the nearest free sites (684 cells, 765 fill cells taken out, 0 violations, 1,233 s), then the 1.2 configuration: every check passed but structure, frozen, constrained and record; the router moved 209 nets of 1.1 and the command counted 281 nets rerouted
+     - +9.2 (SS, func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 72,974
+     - 11,290
+
+   * - E3
+     - before 1562af3
+     - the spare stage with sites clear of other nets' wires on the same database (684 cells, 723 fill cells taken out, 0 violations, 1,278 s), then make spares-signoff: every check passed but rebuilt, whose views were E2's, and constrained (tool rows in signoff/pending); every own script passed; 49 nets of 1.1 moved, 125 nets rerouted by the command's count
+     - +9.2 (SS, func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 72,974
+     - 11,290
+
+   * - R15
+     - 1562af3
+     - make signoff in one go from a fresh clone with an empty build folder: 1.0 and 1.1 SIGNOFF PASS, 1.2 SIGNOFF OPEN (constrained on the 76 spare flops, tool rows in signoff/pending), every own script passed on each, 10,647 s; 1.0 and 1.1 databases equal R14's, 1.2 equal E3's; then signoff --release: 1.0 SIGNOFF PASS (30 passed, 2,153 s), 1.1 SIGNOFF PASS (31 passed, 2,002 s), 1.2 SIGNOFF FAIL on constrained alone (30 passed, 2,033 s); the release run of 1.2
+     - +9.2 (SS, func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 72,974
+     - 11,290
+
 2. Records
 ==========
 
@@ -243,4 +276,5 @@ Record, which also holds the clock tree trials on R4's placement. The
 clock tree trials on the R1 placement are in the routing record, the
 trials of the own checks in the Solan-RPB Own Checks Record, and the
 hand-off views in the Solan-RPB Hand-off Views Record. Runs E1, R13 and R14
-are described in the Solan-RPB Release 1.1 ECO Record.
+are described in the Solan-RPB Release 1.1 ECO Record, and runs E2, E3 and
+R15 in the Solan-RPB Release 1.2 Spare Cell Record.

@@ -12,45 +12,59 @@ cycle on four outbound lanes. It is one flat ASAP7 block, `solan_rpb`, at
 1.0 GHz core_clk, with eight fakeram7_256x256 macros and about 55,000
 standard cells.
 
-![Routed layout of release 1.1, runs R13 and R14](runs/solan_rpb_1_1_routed.png)
+![Routed layout of release 1.2, run R15, spare groups marked](runs/solan_rpb_1_2_routed.png)
 
-The picture is the routed layout of release 1.1 from runs R13 and R14
-(equal databases), without the power mesh and fill. The macro row runs
-along the north edge in four pairs, and the lane pins along the south
-edge.
+The picture is the routed layout of release 1.2 from run R15, without the
+power mesh and fill. The macro row runs along the north edge in four
+pairs, and the lane pins along the south edge. Each cross marks one of
+the 38 spare cell groups.
 
 ## Releases
 
-Two releases are signed off. Release 1.1 stores odd parity in each word
-(bit 240+j is the odd parity of data[15j+14:15j]), so an all-zero word
-fails the cores' parity check. It was made as a functional ECO on the
-release 1.0 layout: the root gate of each of the 64 parity trees was
-swapped in place for the complementary gate, and the 192 nets of those
-gates were routed again. No cell was added, removed or moved, and the
-router moved the wires of 14 neighbouring nets.
+Three releases are made, each with its own sign-off configuration, and
+`make signoff` rebuilds all three from one checkout.
 
-| Release | Commit | Sign-off configuration | Run | Result |
-|---|---|---|---|---|
-| 1.0 | f47d25f | signoff/solan_rpb.toml | R11, R13, R14 | SIGNOFF PASS, and with --release |
-| 1.1 | ae2718f | signoff/solan_rpb_odd_parity.toml | R13, R14 | SIGNOFF PASS, and with --release |
+| Release | Commit | Change | Sign-off configuration | Run | Result |
+|---|---|---|---|---|---|
+| 1.0 | f47d25f | first release | signoff/solan_rpb.toml | R11, R13, R14, R15 | SIGNOFF PASS, and with --release |
+| 1.1 | ae2718f | odd parity of the stored word, as a functional ECO on the 1.0 layout | signoff/solan_rpb_odd_parity.toml | R13, R14, R15 | SIGNOFF PASS, and with --release |
+| 1.2 | 1562af3 | 38 groups of spare cells on the 1.1 layout, for metal-only fixes | signoff/solan_rpb_spares.toml | R15 | SIGNOFF OPEN: constrained, on the 76 spare flops (tool rows in signoff/pending); --release fails on the same item |
 
-The 1.0 RTL, bench and flow stages are unchanged at commit ae2718f, so
-`make signoff` rebuilds the 1.0 database, signs it off, applies the ECO
-stage to it and signs the result off as 1.1. After f47d25f the 1.0
-abstract's cover was extended over the whole outline (review finding V1,
-commit 5817df4), and the Integration Notes, section 11, list what changed
-for chip integration. The commits after ae2718f change only records,
-documents and the make target that draws the 1.1 picture.
+Release 1.1 stores odd parity in each word (bit 240+j is the odd parity
+of data[15j+14:15j]), so an all-zero word fails the cores' parity check.
+The root gate of each of the 64 parity trees was swapped in place for
+the complementary gate, and the 192 nets of those gates were routed
+again. Release 1.2 adds 608 spare cells and 76 tie cells (0.95% of the
+routed cells) in 38 groups on fill sites of the 1.1 layout, so that a
+fix found late can be made in metal and vias alone. Its function, ports
+and timing are those of 1.1. Every spare input is tied low, every output
+is open, and the spare flops' clock pins are tied low, off the clock
+trees and scan chains. The spare map, views/release_1_2/solan_rpb_spares.txt,
+lists every spare with its place, and the Integration Notes, section
+11.3, say how to use it. Section 11.1 there gives the layers that each
+release changed: 1.1 changed layers below M1 as well as metal, and so
+does 1.2, since it adds cells.
 
-The figures below come from run R14, `make signoff` in one go in a fresh
-clone of commit 363d95d with an empty build folder, on 8 threads (2 h 11
-min). It rebuilt and signed off 1.0, applied the ECO and signed off 1.1,
-with every own script passed on both, and `signoff run --release` of both
-configurations on its results then gave SIGNOFF PASS, with 30 checks
-passed for 1.0 and 31 for 1.1. Run R13 had made the same databases, byte
-for byte, in two commands (`make route` at f026a8d, then `make signoff` at
-ae2718f), and its --release runs gave SIGNOFF PASS for both too. The runs
-are described in the Solan-RPB Release 1.1 ECO Record, section 6.
+The 1.0 and 1.1 RTL, bench, flow stages and configurations are unchanged
+at commit 1562af3. `make signoff` rebuilds the 1.0 database and signs it
+off, applies the 1.1 ECO stage to it and signs that off, then applies the
+spare stage to the 1.1 database and signs the result off as 1.2. After
+f47d25f the 1.0 abstract's cover was extended over the whole outline
+(review finding V1, commit 5817df4). The commits after 1562af3 change
+only records and documents.
+
+The figures below come from run R15, `make signoff` in one go in a fresh
+clone of commit 1562af3 with an empty build folder, on 8 threads (2 h 57
+min, exit 0). It rebuilt and signed off 1.0, applied the 1.1 ECO and
+signed off 1.1, applied the spare stage and signed off 1.2, with every own
+script passed on each. Its 1.0 and 1.1 databases equal those of R14, and
+its 1.2 database equals that of the development run E3, byte for byte.
+`signoff run --release` then gave SIGNOFF PASS for 1.0 (30 checks passed,
+2,153 s) and 1.1 (31 passed, 2,002 s), and for 1.2 SIGNOFF FAIL with 30
+checks passed (2,033 s), since the release bars allow nothing open and
+the constrained check's items on the spare flops stand in signoff/pending.
+The runs are described in the Solan-RPB Release 1.2 Spare Cell Record,
+section 6.
 
 The RTL is frozen at commit f09845f, which set the elastic-buffer depth to
 7. Synthesis gives 55,190 logic cells (58,708 with buffers and ties),
@@ -58,57 +72,69 @@ The RTL is frozen at commit f09845f, which set the elastic-buffer depth to
 that estimate. The 2:1 outline is a die of 358.56 x 179.28 um (core
 354.24 x 174.96 um).
 
-The targets of the requirements and the measured results of release 1.1
+The targets of the requirements and the measured results of release 1.2
 are listed below. Every figure that rests on the SRAM's typical-only view
 is an estimate.
 
-| Target | Required | Measured in R14, release 1.1 | Check | State |
+| Target | Required | Measured in R15, release 1.2 | Check | State |
 |---|---|---|---|---|
-| core_clk | 1.0 GHz at SS, 5% OCV, 30 / 8 ps uncertainty | setup +9.2 ps at SS (out0_data[10]; registers +13.9 ps), hold +5.0 ps at FF | sign-off | met |
+| core_clk | 1.0 GHz at SS, 5% OCV, 30 / 8 ps uncertainty | setup +9.2 ps at SS (out0_data[10]; registers +13.8 ps), hold +5.0 ps at FF | sign-off | met |
 | Shift mode | 200 MHz scan_clk, 30 / 8 ps | setup and hold met at SS, TT and FF | sign-off | met |
 | Forwarded clocks | 1 / 1 ps uncertainty (Design Specification, section 13) | lane window judged with 1 ps | lane skew | rule of the specification, open question to the block owner |
 | Outbound lanes | every bit within +/-45 ps of tx_fclk[i], SS and FF | SS within +34.8 / -35.6 ps, FF within +17.5 / -25.6 ps | lane skew | met |
 | Inbound lanes | 450 ps max, 50 ps min at rx_fclk[i] | setup and hold met | sign-off | met |
-| core_clk tree | insertion 350 ps (every sink), skew 80 ps | 311.9 ps, 48.3 ps at SS; 211.8 ps, 34.3 ps at FF | clock trees | met |
+| core_clk tree | insertion 350 ps (every sink), skew 80 ps | 311.9 ps, 48.2 ps at SS; 211.8 ps, 34.3 ps at FF | clock trees | met |
 | rx_fclk trees | insertion 150 ps (every sink), skew 30 ps over capture flops | 121.6 to 143.9 ps, 3.5 to 12.3 ps at SS | clock trees | met |
 | Port skew, clock slew | sign-off clocks check | 22 of 22 items passed, clock slew 56.2 ps at TT | sign-off | met |
 | Read latency | at most 11 cycles | 8 cycles | sign-off bench, test=latency | met |
 | Read throughput | at least 780 words per 1,000 cycles | 996 | sign-off bench, test=workload | met |
 | Odd parity | every word read holds odd parity in each 16-bit group | 12 of 12 bench runs, no word with an even group | sign-off bench (patched) | met |
-| ECO edit | no cell added, removed or moved; 64 resized; at most 192 nets routed again | 0, 0, 0, 64, 187 nets (14 of them neighbours moved by the router); ports, pins, outline, placement and clock tree unchanged | sign-off goals, frozen | met |
-| Equivalence | layout against the patched RTL | 6 of 6 items passed, with scan_en and test_mode low | sign-off | met |
-| Cells | about 52,000 | 55,190 logic cells at synthesis (depth 7); 72,290 routed with scan, trees, repair and ECO | sign-off | 6% above at synthesis |
-| SLVT share | at most 35% of cells | 19.0% | utilization_vt | met |
+| Spare cells | about 1% of routed cells, every logic cell within about 30 um of a group | 684 cells (0.95%), 84.8 um2, farthest logic cell 30.4 um, 7.5 uW of leakage at SS | spare stage, floorplan and scan check | met |
+| Spare edit | no cell of 1.1 removed, moved or resized; neighbouring nets counted and bounded | 684 added, 0, 0, 0; 125 nets rerouted against 167 (49 nets of 1.1 moved by the router) | sign-off goals, frozen | met |
+| 1.2 against 1.1 | setup, hold, lane and tree figures within 1 ps | within 0.1 ps | sign-off, lane skew, clock trees | met |
+| Equivalence | layout against the patched RTL of 1.1 | 6 of 6 items passed, with scan_en and test_mode low | sign-off | met |
+| Constrained | check_setup clean | 76 spare flops reported unclocked, since their clock pins are tied low by plan | sign-off | open, tool rows in signoff/pending; the floorplan and scan check stands in |
+| Cells | about 52,000 | 55,190 logic cells at synthesis (depth 7); 72,974 routed with scan, trees, repair, ECO and spares | sign-off | 6% above at synthesis |
+| SLVT share | at most 35% of cells | 18.8% | utilization_vt | met |
 | Outline | 2:1, long edge south, die_area_um2 goal | 358.56 x 179.28 um die | sign-off goals | met |
 | Layers | signals M1 to M7, M8 and M9 power | routing check passed with M7 as top layer | sign-off | met |
-| Static IR drop | 3% per rail, 5 mW per macro | 1.67% VDD, 1.80% VSS at TT (estimate) | sign-off | met |
-| DRC, LVS, antennas | clean | DRC 0 judged violations (78,637 markers in 18 rules that stock blocks break too), LVS passed, the kit has no antenna rules | sign-off | met |
+| Static IR drop | 3% per rail, 5 mW per macro | 1.68% VDD, 1.80% VSS at TT (estimate) | sign-off | met |
+| DRC, LVS, antennas | clean | DRC 0 judged violations (79,007 markers in 18 rules that stock blocks break too), LVS passed, the kit has no antenna rules | sign-off | met |
 | Electrical | Liberty and SDC slew, capacitance | 13 of 13 items passed, worst slew 312.3 ps against 320 ps | sign-off | met |
 | Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | sign-off | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off | met |
-| Scan | 16 chains, shift through every chain | 16 chains of 776 to 1,105 flops, shift passed | scan shift | met |
+| Scan | 16 chains, shift through every chain | 16 chains of 776 to 1,105 flops, shift passed, the 76 spare flops on none | scan shift | met |
 | Reset | no unknown control output after reset | 16-cycle reset passed on the patched RTL | four-state check | met |
 | Hand-off views | timing models against flat timing | every judged figure within 5.7 ps | views-check | met |
 | Power | (reported) | 89.7 mW at TT, 62.9 mW of it in the macros (estimate) | sign-off | reported |
 
-Release 1.0 gave the same figures in R13 and R14 as in R11, where they are
-listed in the Integration Notes, section 2.3, since the ECO moved no
-timing, clock or lane figure by more than 0.1 ps.
+Releases 1.0 and 1.1 gave in R15 the figures of R14, which the Solan-RPB
+Release 1.1 ECO Record lists in section 6.2. Release 1.2 moved no timing,
+clock or lane figure of 1.1 by more than 0.1 ps.
 
-Nothing fails. Two questions stay open with the block owner. The
-forwarded clocks' 1 ps of uncertainty, which the locked limits give for
-design review R9's reason where the requirements set 30 and 8 ps for
-every clock, stands in signoff/pending (limits_tx_fclk_uncertainty). The
-cores' schedule of design review R2 is put to the block owner in the
-Integration Notes.
+One item is open. The sign-off command's constrained check requires
+check_setup to be clean, and check_setup reports the 76 spare flops as
+unclocked registers, since their clock pins are tied low as the spare
+plan requires. Case analysis does not change that and no entry of the
+configuration can list them, so the check's three items on the spare
+flops stand in signoff/pending as tool rows, and the project's floorplan
+and scan check stands in: it accepts an unclocked register only on a
+spare flop that is tied within its group, has its output open, is locked
+and kept, and lies outside every bank halo. Two questions stay open with
+the block owner. The forwarded clocks' 1 ps of uncertainty, which the
+locked limits give for design review R9's reason where the requirements
+set 30 and 8 ps for every clock, stands in signoff/pending
+(limits_tx_fclk_uncertainty). The cores' schedule of design review R2 is
+put to the block owner in the Integration Notes.
 
 The project's own checks (runs/, Solan-RPB Own Checks Record) cover the
 targets that the sign-off command does not measure: the per-lane skew
 table, the clock trees, utilization and the SLVT share, a scan shift
-simulation through all 16 chains and a four-state check of the reset. The
-per-lane skew table of release 1.1, every bit at SS and FF, is
-runs/r13_lane_skew_1_1.txt, and the pin file is
-views/release_1_1/solan_rpb.pins, equal to 1.0's.
+simulation through all 16 chains, a four-state check of the reset, and
+for release 1.2 the floorplan and scan check with its spare cell rules.
+The per-lane skew table of release 1.2, every bit at SS and FF, is
+runs/r15_lane_skew_1_2.txt, and the pin file is
+views/release_1_2/solan_rpb.pins, equal to 1.0's.
 
 ## Documents
 
@@ -121,10 +147,11 @@ views/release_1_1/solan_rpb.pins, equal to 1.0's.
   cores' schedule, which is an open question to the block owner.
 - Solan-RPB Protocol Model: the Murphi models and their results.
 - runs/: the table of runs, the placement, routing, closure, own-check,
-  hand-off view and release 1.1 ECO records, worst-path excerpts and the
-  layout pictures.
-- eco/: the release 1.1 RTL and bench patches, the 1.1 design description
-  and its make targets.
+  hand-off view, release 1.1 ECO and release 1.2 spare cell records,
+  worst-path excerpts and the layout pictures.
+- eco/: the release 1.1 RTL and bench patches, the 1.1 design description,
+  and the make targets of releases 1.1 and 1.2 and of the GDS layer
+  comparison.
 
 ## Tools
 
@@ -132,7 +159,8 @@ The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also uses OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
 Icarus Verilog (four-state check, scan shift simulation), Verilator,
-KLayout, and rumur (Debian package) for the protocol model.
+KLayout with its Python module (GDS layer comparison), and rumur (Debian
+package) for the protocol model.
 
 ## Use
 
@@ -140,31 +168,36 @@ The test command, which CI runs, is
 
     make test
 
-It runs the bench, coverage and the mutants through `signoff` for both
-releases (the 1.1 bench and RTL from the patched copy of `make
-eco-sources`), the four-state reset check (Icarus), the Gray pointer test,
-the flow through global placement with the floorplan and scan check, and
-`signoff run --early` on the placed database.
+It runs the bench, coverage and the mutants through `signoff` for releases
+1.0 and 1.1 (the 1.1 bench and RTL from the patched copy of `make
+eco-sources`), `signoff run --only lock,design` for release 1.2, the
+four-state reset check (Icarus), the Gray pointer test, the flow through
+global placement with the floorplan and scan check, and `signoff run
+--early` on the placed database. Release 1.2 has the RTL and bench of 1.1,
+so the bench, coverage and mutants of 1.1 cover its function.
 
 `make signoff` runs the whole flow to GDS, including the closure ECO
 stage, then builds the hand-off views (`make views`), runs `signoff run
 --record`, the target checks (checks/run.sh), the scan shift simulation,
 the four-state check and the comparison of the timing models with flat
-timing (`make views-check`). Beside that it synthesizes the patched copy
-and applies the release 1.1 ECO stage to the 1.0 final database (`make
-eco-gds`), and then runs the same steps on the ECO database with the 1.1
-configuration (`make eco-signoff`). It fails if any of them failed. From a
-fresh clone it took 2 h 11 min on 8 threads (run R14). The flow stages are
-also run alone (`make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`), `make flow-clocks` reports the trees and lanes from the
-flow's own view, `make flow-picture` and `make eco-picture` draw the
-routed layouts of 1.0 and 1.1 into runs/, `make power-sources` writes the
-supply feed points of the sign-off configuration from the power grid, and
-`make model` runs the protocol model outside CI. Build results go to
+timing (`make views-check`). Beside that it synthesizes the patched copy,
+applies the release 1.1 ECO stage to the 1.0 final database (`make
+eco-gds`) and the spare stage to the 1.1 database (`make spares-gds`). It
+then runs the same steps on the 1.1 database with the 1.1 configuration
+(`make eco-signoff`), and on the 1.2 database with the 1.2 configuration,
+the floorplan and scan check and the GDS layer comparisons (`make
+spares-signoff`). It fails if any of them failed. From a fresh clone it
+took 2 h 57 min on 8 threads (run R15). The flow stages are also run alone
+(`make synth`, `make floorplan`, `make place`, `make cts`, `make route`),
+`make flow-clocks` reports the trees and lanes from the flow's own view,
+`make flow-picture`, `make eco-picture` and `make spares-picture` draw the
+routed layouts of 1.0, 1.1 and 1.2 into runs/, `make power-sources` writes
+the supply feed points of the sign-off configuration from the power grid,
+and `make model` runs the protocol model outside CI. Build results go to
 build/, which may be a link to a cache folder. The project's own test
 inputs are in tests/cases/, one folder a test (tests/README.md).
 
 A CI run of `.ci/run` from a clean clone, with an empty environment apart
-from PATH, passed in 20 min 1 s on commit ae2718f while run R13 shared the
-machine, and in 18 min 50 s on commit 363d95d while run R14 did. Commit
-df52c14, before the 1.1 checks were added, passed in 12 min 25 s.
+from PATH, passed in 18 min 50 s on commit 1562af3 while run R15 shared
+the machine. The same took 20 min 1 s on commit ae2718f beside run R13,
+and 18 min 50 s on commit 363d95d beside run R14.
