@@ -574,15 +574,22 @@ cell has a group within about 30 um and each channel cell within about
 15 um (Solan-RPB Design Specification, section 15).
 
 Every spare input is tied to one of its group's two tie nets, and every
-output is open. A spare flop's clock pin is tied low and the flop is on
-no scan chain. The spares are named spare_<group>_<function>_<index> and
-the tie nets spare_<group>_low_<index>. Both are locked and kept in the
-database, so an ECO script must lift the keep on the cells and nets that
-it changes.
+output is open, except for the spare flops' clocks. A spare flop's clock
+pin is on a free-running leaf of the core_clk tree, either directly or
+through its group's clock buffer (spare_<group>_clkbuf_0, a BUFx4f beside
+a register of the leaf), and its D, SI and SE pins are tied low. The flop
+is therefore a clocked register holding 0, counted as a core_clk tree
+sink, and on no scan chain; in shift mode it takes scan_clk through the
+tree like every other core_clk register. The spares are named
+spare_<group>_<function>_<index>, the tie nets spare_<group>_low_<index>
+and the group clock nets spare_<group>_clock. All are locked and kept in
+the database, so an ECO script must lift the keep on the cells and nets
+that it changes.
 
-The spare map, views/release_1_2/solan_rpb_spares.txt, lists every spare
-and tie cell with its cell, function, group, lower-left corner in um,
-orientation and tie net, and ends with the count by function. It is
+The spare map, views/release_1_2/solan_rpb_spares.txt, lists every spare,
+tie cell and clock buffer with its cell, function, group, lower-left
+corner in um, orientation by its DEF name (N, FS and so on), tie net and
+clock net, and ends with the count by function. It is
 written by flow/scripts/spare_map.tcl from the 1.2 database, and the
 sign-off command holds it equal to the rebuilt one. To find the nearest
 spares of a function, for example NAND2 near (120, 60) um, sort the map by
@@ -595,9 +602,20 @@ distance:
 
 To use a spare, each input that the fix needs is cut from its tie net and
 connected to its signal, and the output is connected to its load. Unused
-inputs stay tied. A spare flop takes a clock net on its clock pin, and it
-can join a scan chain through its SI and SE pins. The fix then changes
-M1 and the layers above it alone.
+inputs stay tied. The fix then changes M1 and the layers above it alone.
+
+A fix that needs a core_clk register uses a spare flop as it stands: its
+clock is in place, so only D (and Q, from the QN pin through a spare
+inverter where the polarity matters) are connected in metal, and the flop
+can join a scan chain through its SI and SE pins. Its clock arrives with
+the registers of its leaf, or one buffer later behind a group clock
+buffer; the new path is timed with the flop's own latency from the
+sign-off parasitics. A fix that needs a gated core_clk or an rx_fclk
+register moves the flop's clock pin as well: it is cut from its leaf or
+group clock net and joined to a leaf of the wanted gate or rx_fclk tree
+near the flop, and the tree that loses or gains the pin is timed again,
+since its skew and slew change. A spare flop is never left with an open
+clock pin: one that a fix takes off the tree is tied low again.
 
 The 1.2 views are built by ``make spares-views`` from the 1.2 database,
 and the LEF, Liberty models, pin file and spare map are committed under

@@ -700,23 +700,66 @@ routing. No placed cell of release 1.1 moves, and every spare is locked.
 15.3 Connection and names
 -------------------------
 
-Every spare input is tied to one of the group's two tie nets, a whole cell
-at a time, so that neither net has more than 19 loads. A later change cuts
-a pin off its tie net and connects the signal in metal and vias alone.
-Spare outputs are left open, and a spare flop's clock pin is tied low, so
-no clock tree changes. The spare flops join no scan chain.
+Every spare input but a flop's clock is tied to one of the group's two
+tie nets, a whole cell at a time, so that neither net has more than 19
+loads. A later change cuts a pin off its tie net and connects the signal
+in metal and vias alone. Spare outputs are left open. A spare flop's clock
+pin is on the core_clk tree (section 15.4), and its D, SI and SE pins are
+tied low, so it holds 0 and is a clocked register of no function. The
+spare flops join no scan chain. In shift mode they take scan_clk through
+the tree like every other core_clk register, and with SE held low they
+keep loading 0.
 
 Spares are named spare_<group>_<function>_<index>, with groups g00 to g37,
-functions inv, buf, nand2, nor2, ao22, oa22, xor2, xnor2, sdfh and tie, and
-tie nets spare_<group>_low_<index>. The stage sets every spare and tie net
-to be kept (dont_touch), so that no later repair or buffer removal changes
-them. The floorplan and scan check accepts a cell under this name only if
-it is the plan's cell for the function in its name, lies outside every
-bank halo, is locked and kept, has every input on a tie cell of its own
-group and has its outputs open. The scan shift test leaves spare flops out
-by name and fails if one is on a chain.
+functions inv, buf, nand2, nor2, ao22, oa22, xor2, xnor2, sdfh, tie and
+clkbuf, tie nets spare_<group>_low_<index> and group clock nets
+spare_<group>_clock. The stage sets every spare, tie net and group clock
+net to be kept (dont_touch), so that no later repair or buffer removal
+changes them. The floorplan and scan check accepts a cell under this name
+only if it is the plan's cell for the function in its name, lies outside
+every bank halo and is locked and kept, with every input tied within its
+group and its outputs open, except for the clock: a spare flop's clock pin
+must be on a free-running core_clk leaf or on its group's clock buffer,
+whose input must be on such a leaf and whose output must drive only the
+group's flops. The scan shift test leaves spare flops out by name and
+fails if one is on a chain.
 
-15.4 Sign-off
+15.4 Spare flop clocks
+----------------------
+
+Each spare flop is clocked from a free-running leaf of the core_clk tree:
+a net driven by one of the tree's free buffers (the BUFx4f that stands for
+a clock gate in front of registers without one, section 8.1), which
+reaches the core clock mux through buffers alone. A leaf behind a clock
+gate, a lane's launch row or forwarding cell, an SRAM clock branch and
+every rx_fclk tree are never used. A later fix that needs a register
+therefore finds its clock in place and connects D and Q in metal; one that
+needs a gated or rx_fclk clock moves the clock pin as well (Solan-RPB
+Integration Notes, release 1.2).
+
+A leaf takes spare flops only with headroom, judged on the 1.1 parasitics
+by the stage:
+
+- its worst clock slew at SS at most 47 ps, the bound at which the tree
+  builder gives a clock gate its stronger cell (section 8.1), about 33 ps
+  at TT against the 60 ps limit;
+- at most 30 clock pins with the spares, the tree's cluster size;
+- at least 10 ps of setup slack after its registers and of hold slack into
+  them at either corner, so that the few ps by which the added load moves
+  their clock keep them off the worst figures of release 1.1 (hold 5.03 ps
+  at FF).
+
+Each group takes the nearest leaf with headroom, measured along the axes
+from the group's point to the leaf's nearest register. Where that register
+lies within the group's reach (30 um, 15 um in the channels), both flops
+join the leaf. Where it lies farther, the group gets a clock buffer of the
+tree's free-buffer cell (BUFx4f, LVT), named spare_<group>_clkbuf_0 and
+placed on fill sites beside that register like the other spares. The
+buffer takes the leaf and drives the group's flops over the longer wire,
+so that the leaf itself takes one pin and a short branch. Each leaf that
+takes a pin loses its wires and is routed again with the spares.
+
+15.5 Sign-off
 -------------
 
 Release 1.2 has its own sign-off configuration

@@ -84,14 +84,6 @@ what   = "unread_input"
 names  = ["in*_ctrl[5]", "in*_ctrl[6]", "in*_ctrl[7]"]
 reason = "bits 7:5 of each lane's beat control are reserved, sent as 0 and ignored"
 
-# The spare flops' clock pins are tied low by a tie cell of their group, so
-# that no clock tree changes. The structure check counts a clock pin held
-# at a constant as undriven.
-[[allow]]
-what   = "undriven"
-names  = ["spare_g*_sdfh_*.CLK"]
-reason = "spare flops, clock pin tied low by the group's tie cell until a metal-only change uses the flop"
-
 # ============================================================================
 # Inserted logic
 # ============================================================================
@@ -119,23 +111,27 @@ reason = "outbound launch flops, timed against their forwarded clock at the pins
 # ============================================================================
 
 # Release 1.2 adds 38 spare groups to the release 1.1 layout, each of 16
-# spares and 2 tie cells, on sites that fill and decap cells held. The
-# check leaves fill out of the comparison. It accepts the unconnected spare
-# gates in logic and clock_tree, but counts each spare flop there as an
-# added register and an added tree sink, so the 76 spare flops are listed.
+# spares and 2 tie cells, on sites that fill and decap cells held, and 33
+# group clock buffers. The check leaves fill out of the comparison. It
+# accepts the unconnected spare gates in logic and clock_tree, but counts
+# each spare flop there as an added register and an added sink of the
+# core_clk tree, and each group clock buffer as an added tree cell, so
+# both are listed.
 [frozen]
 start  = "build/flow/results/asap7/solan_rpb/odd_parity/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["spare_g*_sdfh_*"]
-reason = "release 1.2 adds spare cells with tied inputs and open outputs to the release 1.1 layout; the spare flops (spare_g*_sdfh_*) are registers and clock pins of no function, tied low until a metal-only change uses them"
+except = ["spare_g*_sdfh_*", "spare_g*_clkbuf_*"]
+reason = "release 1.2 adds spare cells with tied inputs and open outputs to the release 1.1 layout; the spare flops (spare_g*_sdfh_*) are registers of no function on free-running core_clk leaves, with D, SI and SE tied low, and the group clock buffers (spare_g*_clkbuf_*) drive them from such a leaf, until a metal-only change uses them"
 
-# The edit's own bounds: 684 cells added (38 groups of 16 spares and 2
-# ties), none of 1.1 removed, moved or resized, and at most the 76 new tie
-# nets and the 91 nets of 1.1 with a wire or cut within one M2 pitch of a
-# spare's cells (the stage's report), which the router may move.
+# The edit's own bounds, from the stage's plan report: 717 cells added (38
+# groups of 16 spares and 2 ties, and 33 group clock buffers), none of 1.1
+# removed, moved or resized, and at most 223 nets rerouted: the 76 new tie
+# nets, the 33 new group clock nets, the 20 core_clk leaves that take a
+# spare clock pin and lose their wires, and the 94 nets of 1.1 with a wire
+# or cut within one M2 pitch of a spare's cells, which the router may move.
 [[goal]]
 figure = "cells_added"
-max    = 684
+max    = 717
 
 [[goal]]
 figure = "cells_removed"
@@ -151,7 +147,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 167
+max    = 223
 
 # ============================================================================
 # Hand-off views

@@ -370,16 +370,69 @@ check "M8 and M9 carry the power mesh" $mesh_ok "supply layers [dict keys $suppl
 
 # A cell named as a spare must be the plan's cell for the function in its
 # name, sit outside every bank halo, be locked and kept, and have every
-# input on a tie cell of its own group and its outputs open. Only cells
-# that pass are left out of the scan and constraint checks below.
+# input on a tie cell of its own group and its outputs open, except for
+# the clock. A spare flop's clock pin must be on a free-running core_clk
+# leaf or on its group's clock buffer, whose input is on such a leaf and
+# whose output drives only the group's flops. Only cells that pass are
+# left out of the scan check below.
 source flow/settings_spares.tcl
-set spare_master [dict create tie $spares(tie)]
+set spare_master [dict create tie $spares(tie) clkbuf $spares(clock_buffer)]
 foreach entry $spares(group) {
   dict set spare_master [lindex $entry 0] [lindex $entry 1]
 }
 
+# A free-running core_clk leaf: driven by one of the tree's free buffers,
+# which reaches the core clock mux through buffers alone, so behind no
+# clock gate, and loading only register clock pins that are not a lane's
+# launch flops, and spare clock buffers.
+proc free_core_leaf {net} {
+  global spare_master spares
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [dict get $spare_master clkbuf] ||
+      [string match spare_* [[$driver getInst] getName]] || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set root 0
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [set up [$input getFirstOutput]] eq "NULL"} {
+      return 0
+    }
+    set inst [$up getInst]
+    if {[string map {\\ {}} [$inst getName]] eq "u_core_clock_mux/clock_select"} {
+      set root 1
+      break
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  if {!$root} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load   [$iterm getInst]
+    set master [$load getMaster]
+    if {[string match spare_g*_clkbuf_* [$load getName]] && [$master getName] eq [dict get $spare_master clkbuf]} {
+      continue
+    }
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] ||
+        [[$iterm getMTerm] getName] ne $spares(clock_pin) || [string match *u_lane_out/out_* [$load getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc spare_fault {inst} {
-  global spare_master
+  global spare_master spares
   set name [$inst getName]
   if {![regexp {^spare_(g\d+)_([a-z0-9]+)_\d+$} $name -> group function] || ![dict exists $spare_master $function]} {
     return "name outside the pattern spare_<group>_<function>_<index>"
@@ -395,13 +448,25 @@ proc spare_fault {inst} {
   }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} {
+    # A flop's clock pin is of type CLOCK in the LEF, every other pin of
+    # type SIGNAL; both are judged.
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set net  [$iterm getNet]
     set pin  [$mterm getName]
     if {[$mterm getIoType] eq "OUTPUT"} {
-      if {$function eq "tie"} {
+      if {$function eq "clkbuf"} {
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2 || [llength [$net getBTerms]] > 0} {
+          return "clock buffer output $pin drives no spare flop"
+        }
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && (![string match spare_${group}_sdfh_* [[$load getInst] getName]] ||
+                                        [[$load getMTerm] getName] ne $spares(clock_pin))} {
+            return "clock buffer output $pin drives [[$load getInst] getName] outside the group's flop clocks"
+          }
+        }
+      } elseif {$function eq "tie"} {
         if {$net eq "NULL" || [llength [$net getITerms]] < 2 || [llength [$net getBTerms]] > 0} {
           return "tie output $pin drives no spare"
         }
@@ -416,6 +481,22 @@ proc spare_fault {inst} {
       continue
     }
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$function eq "clkbuf"} {
+      if {![free_core_leaf $net]} {
+        return "clock buffer input $pin is not on a free-running core_clk leaf"
+      }
+      continue
+    }
+    if {$function eq "sdfh" && $pin eq $spares(clock_pin)} {
+      if {[free_core_leaf $net]} {
+        continue
+      }
+      if {$driver ne "NULL" && [string match spare_${group}_clkbuf_* [[$driver getInst] getName]] &&
+          [free_core_leaf [[[$driver getInst] findITerm A] getNet]]} {
+        continue
+      }
+      return "clock pin $pin is neither on a free-running core_clk leaf nor on its group's clock buffer"
+    }
     if {$driver eq "NULL" || ![string match spare_${group}_tie_* [[$driver getInst] getName]] ||
         [[[$driver getInst] getMaster] getName] ne [dict get $spare_master tie]} {
       return "input $pin is not tied within its group"
@@ -445,7 +526,7 @@ if {[dict size $spare_ok] + [llength $spare_bad] == 0} {
 } else {
   check "spare cells" [expr {[llength $spare_bad] == 0}] \
     [expr {[llength $spare_bad] ? "[llength $spare_bad] faulty, first [lindex $spare_bad 0]" :
-           "[dict size $spare_ok] tied and open ($spare_count)"}]
+           "[dict size $spare_ok] tied, open and clocked as planned ($spare_count)"}]
 }
 
 # ============================================================================
@@ -520,7 +601,6 @@ utl::redirectFileEnd
 set setup [open $reports/flow_check_setup.rpt]
 set heading  ""
 set problems {}
-set spare_items {}
 foreach line [split [read $setup] \n] {
   if {[regexp {^Warning: (.*)} $line -> heading]} {
     if {![string match *unconstrained* $heading]} {
@@ -532,19 +612,9 @@ foreach line [split [read $setup] \n] {
   if {$item eq "" || ([string match *unconstrained* $heading] && [dict exists $clock_ports $item])} {
     continue
   }
-  # A spare flop's clock pin is tied low, so it is an unclocked register.
-  if {[dict exists $spare_ok [regsub {/[^/]*$} $item ""]]} {
-    dict incr spare_items $heading
-    continue
-  }
   dict lappend problems $heading $item
 }
 close $setup
-dict for {heading count} $spare_items {
-  if {[dict exists $problems $heading] && [llength [dict get $problems $heading]] == 0} {
-    dict unset problems $heading
-  }
-}
 set summary {}
 dict for {heading items} $problems {
   lappend summary "[llength $items] under '$heading' ([lindex $items 0])"

@@ -205,6 +205,182 @@ set members [lsort -decreasing -command {apply {{a b} {
 }}} $members]
 
 # ============================================================================
+# Spare flop clocks: leaves
+# ============================================================================
+
+# A free-running leaf is a net driven by the tree's free buffer whose path
+# up to the core clock mux passes buffers only, so no clock gate, and whose
+# loads are all register clock pins, none of them a lane's launch flop.
+# Gated leaves, the launch rows, the forwarding cells, the SRAM clock
+# branches and the rx_fclk trees therefore never qualify.
+proc core_free_leaf {net} {
+  global spares
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spares(clock_buffer)} {
+    return 0
+  }
+  set inst [$driver getInst]
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [set up [$input getFirstOutput]] eq "NULL"} {
+      return 0
+    }
+    set inst [$up getInst]
+    if {[string map {\\ {}} [$inst getName]] eq "u_core_clock_mux/clock_select"} {
+      break
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  if {$depth == 30} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] ||
+        [[$iterm getMTerm] getName] ne $spares(clock_pin) ||
+        [string match *u_lane_out/out_* [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Headroom of a leaf from the 1.1 parasitics: worst slew at its clock pins,
+# setup slack after its registers and hold slack into them, both corners,
+# against the worst setup and hold of release 1.1.
+set worst_setup [tcl::mathfunc::min {*}[lmap {late early} $before {set late}]]
+set worst_hold  [tcl::mathfunc::min {*}[lmap {late early} $before {set early}]]
+set leaves {}
+foreach net [$block getNets] {
+  if {![core_free_leaf $net]} {
+    continue
+  }
+  set leaf_pins {}
+  set slew  0.0
+  set leaf_setup 1e9
+  set leaf_hold  1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [string map {\\ {}} [$inst getName]]
+    set box  [$inst getBBox]
+    lappend leaf_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set slew [expr {max($slew, [get_property [get_pins $name/$spares(clock_pin)] slew_max])}]
+    foreach pin [get_pins $name/*] {
+      if {[get_property $pin direction] eq "output"} {
+        set value [get_property $pin slack_max]
+        if {[string is double -strict $value]} {
+          set leaf_setup [expr {min($leaf_setup, $value)}]
+        }
+      } elseif {![get_property $pin is_clock]} {
+        set value [get_property $pin slack_min]
+        if {[string is double -strict $value]} {
+          set leaf_hold [expr {min($leaf_hold, $value)}]
+        }
+      }
+    }
+  }
+  set ok [expr {$slew <= $spares(leaf_slew) && $leaf_setup >= $worst_setup + $spares(leaf_margin) &&
+                $leaf_hold >= $worst_hold + $spares(leaf_margin)}]
+  dict set leaves [$net getName] [list $net $leaf_pins [llength $leaf_pins] $slew [list $leaf_setup $leaf_hold] $ok]
+}
+set usable 0
+dict for {leaf entry} $leaves {
+  incr usable [lindex $entry 5]
+}
+utl::info FLW 414 "[dict size $leaves] free-running core_clk leaves, $usable with headroom."
+if {[dict size $leaves] == 0} {
+  utl::error FLW 415 "No free-running core_clk leaf found."
+}
+
+# A leaf serves at most three groups. The groups are served farthest
+# first, by the distance along the axes from the group's point to the
+# nearest register of a leaf with headroom, so that the side strips and
+# the outer channels, far from every register, keep the leaves nearest to
+# them; each group then takes the nearest leaf with room left. Where that
+# leaf's register lies within the direct branch, the group's flops join
+# the leaf. Otherwise a clock buffer beside that register takes the leaf
+# and drives the flops, so that the leaf takes one pin and a short stub
+# and the longer wire is the group's own.
+set flop_count 0
+foreach entry $spares(group) {
+  if {[lindex $entry 0] eq "sdfh"} {
+    set flop_count [lindex $entry 2]
+  }
+}
+set options {}
+foreach group $groups {
+  lassign $group name kind gx gy
+  set list {}
+  dict for {leaf entry} $leaves {
+    lassign $entry net leaf_pins count slew slack ok
+    if {!$ok || $count + $flop_count > $spares(leaf_pins)} {
+      continue
+    }
+    set best {}
+    foreach pin $leaf_pins {
+      lassign $pin px py
+      set distance [expr {abs($px - $gx) + abs($py - $gy)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf $px $py]
+      }
+    }
+    lappend list $best
+  }
+  if {[llength $list] == 0} {
+    utl::error FLW 416 "No leaf with headroom for group $name."
+  }
+  lappend options [list $name $kind [lsort -integer -index 0 [lsort -index 1 $list]]]
+}
+set direct_branch [expr {round($spares(direct_branch) * $dbu)}]
+set clocking {}
+set served   {}
+set buffer_groups {}
+foreach option [lsort -decreasing -command {apply {{a b} {
+  expr {[lindex $a 2 0 0] - [lindex $b 2 0 0]}
+}}} [lsort -index 0 $options]] {
+  lassign $option name kind list
+  set chosen {}
+  foreach candidate $list {
+    lassign $candidate distance leaf px py
+    set count [lindex [dict get $leaves $leaf] 2]
+    set added [expr {$distance <= $direct_branch ? $flop_count : 1}]
+    if {(![dict exists $served $leaf] || [dict get $served $leaf] < $spares(leaf_groups)) &&
+        $count + $added <= $spares(leaf_pins)} {
+      set chosen $candidate
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 417 "No leaf with room left for group $name."
+  }
+  lassign $chosen distance leaf px py
+  dict incr served $leaf
+  dict set leaves $leaf [lreplace [dict get $leaves $leaf] 2 2 [expr {[lindex [dict get $leaves $leaf] 2] + $added}]]
+  if {$added == $flop_count && $distance <= $direct_branch} {
+    dict set clocking $name [list $leaf $distance direct]
+  } else {
+    dict set clocking $name [list $leaf $distance buffer]
+    lappend buffer_groups [list $name $kind $px $py [list [list clkbuf $spares(clock_buffer) 0]]]
+  }
+}
+foreach group $groups {
+  if {![dict exists $clocking [lindex $group 0]]} {
+    utl::error FLW 422 "No leaf left for group [lindex $group 0]."
+  }
+}
+set buffer_groups [lsort -index 0 $buffer_groups]
+utl::info FLW 418 "[expr {[dict size $clocking] - [llength $buffer_groups]}] groups clock their flops from a leaf\
+  within $spares(direct_branch) um, [llength $buffer_groups] through a clock buffer beside their leaf."
+
+# ============================================================================
 # Wires over the free sites
 # ============================================================================
 
@@ -218,7 +394,7 @@ set clear   [expr {round($spares(clearance) * $dbu)}]
 set detour  [expr {round($spares(detour) * $dbu)}]
 set row_y0  [$core yMin]
 set watched {}
-foreach group $groups {
+foreach group [concat $groups $buffer_groups] {
   lassign $group name kind gx gy
   for {set y [expr {$gy - $window - $height}]} {$y <= $gy + $window} {incr y $height} {
     set row [expr {$row_y0 + (($y - $row_y0) / $height) * $height}]
@@ -328,8 +504,9 @@ global_route -start_incremental
 set removed {}
 set placed  {}
 set under   0
-foreach group $groups {
+foreach group [concat $groups $buffer_groups] {
   lassign $group name kind gx gy
+  set group_members [expr {[llength $group] > 4 ? [lindex $group 4] : $members}]
   set nearby {}
   set options {}
   for {set index 0} {$index < [llength $runs]} {incr index} {
@@ -339,7 +516,7 @@ foreach group $groups {
       dict set options $index [clear_stretches $y $x0 $x1]
     }
   }
-  foreach member $members {
+  foreach member $group_members {
     lassign $member function cell index
     set master [$db findMaster $cell]
     set width  [$master getWidth]
@@ -429,7 +606,9 @@ utl::info FLW 413 "[dict size $neighbours] nets of release 1.1 lie within the cl
 # ============================================================================
 
 # Each spare's inputs go to the tie net with fewer loads so far, a whole
-# cell at a time. A flop's clock pin is tied too, so no tree changes.
+# cell at a time. A flop's clock pin (of type CLOCK in the LEF, so not
+# among the signal inputs) and the clock buffer are left for the tree
+# below.
 set tie_nets {}
 foreach entry $placed {
   lassign $entry inst name function index
@@ -442,12 +621,13 @@ foreach entry $placed {
 }
 foreach entry $placed {
   lassign $entry inst name function index
-  if {$function eq "tie"} {
+  if {$function in {tie clkbuf}} {
     continue
   }
   set inputs {}
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "INPUT" &&
+        !($function eq "sdfh" && [[$iterm getMTerm] getName] eq $spares(clock_pin))} {
       lappend inputs $iterm
     }
   }
@@ -463,11 +643,60 @@ foreach entry $placed {
   }
   dict set tie_nets $name $target [list $net [expr {$loads + [llength $inputs]}]]
 }
+# ============================================================================
+# Spare flop clocks: connections
+# ============================================================================
+
+# A group's flops join its leaf, or its clock buffer's net, which the leaf
+# drives. Each leaf that takes a pin loses its wires and is routed again.
+set clock_nets  {}
+set leaf_routed {}
+dict for {name entry} $clocking {
+  lassign $entry leaf distance how
+  set leaf_net [lindex [dict get $leaves $leaf] 0]
+  set flops  {}
+  set buffer {}
+  foreach spare $placed {
+    lassign $spare inst group function
+    if {$group ne $name} {
+      continue
+    }
+    if {$function eq "sdfh"} {
+      lappend flops $inst
+    } elseif {$function eq "clkbuf"} {
+      set buffer $inst
+    }
+  }
+  if {$how eq "buffer"} {
+    set net [odb::dbNet_create $block "spare_${name}_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $net
+    lappend clock_nets $net
+  } else {
+    set net $leaf_net
+  }
+  foreach flop $flops {
+    [$flop findITerm $spares(clock_pin)] connect $net
+  }
+  dict set leaf_routed $leaf 1
+}
+foreach leaf [dict keys $leaf_routed] {
+  set wire [[lindex [dict get $leaves $leaf] 0] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 419 "[dict size $leaf_routed] leaves take spare clock pins, [llength $clock_nets] group clock nets added."
+
 # Kept from now on, so that no later repair or removal touches them
 foreach entry $placed {
   [lindex $entry 0] setDoNotTouch 1
 }
-set new_nets {}
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+set new_nets $clock_nets
 dict for {name ties} $tie_nets {
   dict for {tie entry} $ties {
     [lindex $entry 0] setDoNotTouch 1
@@ -541,7 +770,10 @@ write_verilog -remove_cells $physical $spare_results/6_final.v
 # Group centre, the mean of its cells' centres
 set centres {}
 foreach entry $placed {
-  lassign $entry inst name
+  lassign $entry inst name function
+  if {$function eq "clkbuf"} {
+    continue
+  }
   set box [$inst getBBox]
   dict lappend centres $name [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
@@ -604,11 +836,26 @@ puts $plan [format "spare and tie cells     %8d, %.2f %% of %d logic cells" [lle
   [expr {100.0 * [llength $placed] / $logic}] $logic]
 puts $plan [format "spare cell area         %8.2f um2" $area]
 puts $plan [format "farthest logic cell     %8.2f um from a group (%s)" [expr {[lindex $farthest 0] / $dbu}] [lindex $farthest 1]]
-puts $plan [format "tie nets                %8d" [llength $new_nets]]
+puts $plan [format "tie nets                %8d" [expr {[llength $new_nets] - [llength $clock_nets]}]]
+puts $plan [format "group clock nets        %8d" [llength $clock_nets]]
+puts $plan [format "leaves routed again     %8d" [dict size $leaf_routed]]
 puts $plan [format "cells under a wire      %8d" $under]
 puts $plan [format "nets beside a spare     %8d" [dict size $neighbours]]
 puts $plan [format "fill cells taken out    %8d" [llength $removed]]
 puts $plan [format "fill cells placed       %8d" $added_fill]
+
+# Clock of each group's flops: the leaf, the distance from the group's
+# point to its nearest register, and the leaf's headroom on 1.1
+puts $plan ""
+puts $plan [format "%-6s %-8s %-16s %9s %-7s %6s %11s %11s %11s" group region leaf distance clock pins \
+  "slew SS" "setup" "hold"]
+foreach group $groups {
+  lassign $group name kind
+  lassign [dict get $clocking $name] leaf distance how
+  lassign [dict get $leaves $leaf] net leaf_pins count slew slack
+  puts $plan [format "%-6s %-8s %-16s %6.2f um %-7s %6d %8.2f ps %8.2f ps %8.2f ps" $name $kind $leaf \
+    [expr {$distance / double($dbu)}] $how $count $slew {*}$slack]
+}
 close $plan
 
 set file [open $spare_reports/fill_removed.txt w]
@@ -629,6 +876,37 @@ foreach scene $corners {
   read_spef -corner $scene $spare_results/6_final.spef
 }
 set after [timing_figures after]
+
+# Clock slew at the spare flops and at every register of the leaves that
+# took them, from the new parasitics, worst of both corners
+set file [open $spare_reports/spare_clocks.rpt w]
+puts $file [format "%-28s %-24s %12s" pin net "slew, ps"]
+set worst_spare 0.0
+set worst_leaf  0.0
+foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $placed] {
+  lassign $entry inst name function
+  if {$function ne "sdfh"} {
+    continue
+  }
+  set iterm [$inst findITerm $spares(clock_pin)]
+  set slew  [get_property [get_pins [$inst getName]/$spares(clock_pin)] slew_max]
+  set worst_spare [expr {max($worst_spare, $slew)}]
+  puts $file [format "%-28s %-24s %12.2f" [$inst getName]/$spares(clock_pin) [[$iterm getNet] getName] $slew]
+}
+foreach leaf [lsort [dict keys $leaf_routed]] {
+  foreach iterm [[lindex [dict get $leaves $leaf] 0] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      set worst_leaf [expr {max($worst_leaf, [get_property [get_pins $name] slew_max])}]
+    }
+  }
+}
+puts $file ""
+puts $file [format "worst slew at a spare flop          %8.2f ps" $worst_spare]
+puts $file [format "worst slew on a leaf that took one  %8.2f ps" $worst_leaf]
+close $file
+utl::info FLW 420 [format "Worst clock slew at SS: %.2f ps at a spare flop, %.2f ps on the leaves that took them." \
+  $worst_spare $worst_leaf]
 
 utl::redirectFileBegin $spare_reports/spare_leakage.rpt
 report_power -corner slow -instances [get_cells spare_*]
