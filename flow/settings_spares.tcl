@@ -51,31 +51,38 @@ set spares(timing_drift)     1.0
 # Spare flop clocks
 # ============================================================================
 
-# Each spare flop is clocked from a free-running leaf of the core_clk tree,
-# a net that one of the tree's free buffers drives. A leaf is used only
-# with headroom:
+# Each spare flop is clocked at the depth of every other core_clk register.
+# A group whose point lies within the direct branch (3 um) of a register of
+# a free-running leaf (a net that one of the tree's free buffers drives)
+# joins its flops to that leaf: two SDFHx1 clock pins (0.46 fF each at SS)
+# load the leaf about as much as one BUFx4f input (0.98 fF). Every other
+# group gets a clock buffer of the tree's free-buffer cell, which joins a
+# level net of the tree (driven by a level buffer, loading clock gates and
+# free buffers) beside the load nearest the group, as one more free
+# buffer, and drives the group's flops. A buffer hung on a leaf instead
+# (runs E4 to E6) put the flops one buffer and the wire after their leaf's
+# registers, up to 350.9 ps at SS, over the tree's insertion and skew
+# targets. A net takes spares only with headroom:
 # - its worst clock slew at SS on the 1.1 parasitics at most 47 ps, the
 #   bound at which the tree builder gives a clock gate its stronger cell
 #   (Design Specification, section 8.1), about 33 ps at TT against the
 #   60 ps limit;
-# - at most 30 clock pins with the spares, the tree's cluster size;
-# - setup slack after its registers and hold slack into them at least 5 ps
-#   above release 1.1's worst setup and hold, so that the few ps by which
-#   the added load and the new route move their clock leave the worst
-#   figures where they are.
-# A leaf serves at most three groups, the groups farthest from a leaf
-# first. A group whose point lies within the direct branch of its leaf's
-# nearest register joins its flops to the leaf: two SDFHx1 clock pins
-# (0.46 fF each at SS) load the leaf about as much as one BUFx4f input
-# (0.98 fF) on a short stub. Any other group gets a clock buffer of the
-# tree's free-buffer cell beside that register, which takes the leaf and
-# drives the group's flops over the longer wire. In run E5, one buffer
-# moved its leaf's registers by at most 2.9 ps at FF and 3.6 ps at SS, and
-# 1.5 and 2.3 ps on most leaves.
+# - at most 30 clock pins on a leaf, the tree's cluster size, and at most
+#   11 loads on a level net, the tree's 8 and three spare buffers;
+# - setup slack after the registers below it and hold slack into them at
+#   least 3 ps above release 1.1's worst setup and hold, so that the ps by
+#   which the added load and the new route move their clock leave the worst
+#   figures where they are. In run E7, with 5 ps, only 17 of 128 level nets
+#   qualified and groups lay up to 157 um from their net; its new routes
+#   moved 1,830 registers, all but 65 by at most 3 ps at SS and all but 16
+#   at FF.
+# A level net serves at most three groups, the groups farthest from a
+# level net first.
 set spares(clock_pin)        CLK
 set spares(leaf_slew)        47.0
 set spares(leaf_pins)        30
-set spares(leaf_margin)      5.0
-set spares(leaf_groups)      3
+set spares(level_pins)       11
+set spares(leaf_margin)      3.0
+set spares(level_groups)     3
 set spares(direct_branch)    3.0
 set spares(clock_buffer)     BUFx4f_ASAP7_75t_L

@@ -39,17 +39,17 @@ solan_rpb-spares,bench_read_latency_cycles,8
 solan_rpb-spares,bench_read_words_per_kcycle,996
 solan_rpb-spares,bench_workload_end_ns,11070
 solan_rpb-spares,bench_workload_start_ns,3062
-solan_rpb-spares,cell_area_um2,11290.4
+solan_rpb-spares,cell_area_um2,11294.3
 solan_rpb-spares,core_area_um2,61977.8
 solan_rpb-spares,die_area_um2,64282.6
 solan_rpb-spares,excepted_endpoints,3344
 solan_rpb-spares,exceptions,11
 solan_rpb-spares,hold_slack_ns,0.005032
-solan_rpb-spares,max_delays_ns,2.09024
+solan_rpb-spares,max_delays_ns,2.09041
 solan_rpb-spares,multicycles,-1
 solan_rpb-spares,period_ns,1
-solan_rpb-spares,power_mw,89.6981
-solan_rpb-spares,setup_slack_ns,0.009162
+solan_rpb-spares,power_mw,89.9363
+solan_rpb-spares,setup_slack_ns,0.009161
 solan_rpb-spares,synth_cells,58708
 solan_rpb-spares,timed_endpoints,73244
-solan_rpb-spares,wire_length_um,850886
+solan_rpb-spares,wire_length_um,851542

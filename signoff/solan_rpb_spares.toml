@@ -121,14 +121,15 @@ reason = "outbound launch flops, timed against their forwarded clock at the pins
 start  = "build/flow/results/asap7/solan_rpb/odd_parity/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_g*_sdfh_*", "spare_g*_clkbuf_*"]
-reason = "release 1.2 adds spare cells with tied inputs and open outputs to the release 1.1 layout; the spare flops (spare_g*_sdfh_*) are registers of no function on free-running core_clk leaves, with D, SI and SE tied low, and the group clock buffers (spare_g*_clkbuf_*) drive them from such a leaf, until a metal-only change uses them"
+reason = "release 1.2 adds spare cells with tied inputs and open outputs to the release 1.1 layout; the spare flops (spare_g*_sdfh_*) are registers of no function on the core_clk tree, with D, SI and SE tied low, on a free-running leaf or behind their group's clock buffer (spare_g*_clkbuf_*), which hangs on a level net of the tree as one more free buffer, until a metal-only change uses them"
 
 # The edit's own bounds, from the stage's plan report: 717 cells added (38
 # groups of 16 spares and 2 ties, and 33 group clock buffers), none of 1.1
-# removed, moved or resized, and at most 223 nets rerouted: the 76 new tie
-# nets, the 33 new group clock nets, the 20 core_clk leaves that take a
-# spare clock pin and lose their wires, and the 94 nets of 1.1 with a wire
-# or cut within one M2 pitch of a spare's cells, which the router may move.
+# removed, moved or resized, and at most 229 nets rerouted: the 76 new tie
+# nets, the 33 new group clock nets, the 29 core_clk leaves and level nets
+# that take a spare clock pin and lose their wires, and the 91 nets of 1.1
+# with a wire or cut within one M2 pitch of a spare's cells, which the
+# router may move.
 [[goal]]
 figure = "cells_added"
 max    = 717
@@ -147,7 +148,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 223
+max    = 229
 
 # ============================================================================
 # Hand-off views

@@ -372,31 +372,23 @@ check "M8 and M9 carry the power mesh" $mesh_ok "supply layers [dict keys $suppl
 # name, sit outside every bank halo, be locked and kept, and have every
 # input on a tie cell of its own group and its outputs open, except for
 # the clock. A spare flop's clock pin must be on a free-running core_clk
-# leaf or on its group's clock buffer, whose input is on such a leaf and
-# whose output drives only the group's flops. Only cells that pass are
-# left out of the scan check below.
+# leaf or on its group's clock buffer, whose input is on a core_clk level
+# net and whose output drives only the group's flops. Only cells that pass
+# are left out of the scan check below.
 source flow/settings_spares.tcl
 set spare_master [dict create tie $spares(tie) clkbuf $spares(clock_buffer)]
 foreach entry $spares(group) {
   dict set spare_master [lindex $entry 0] [lindex $entry 1]
 }
 
-# A free-running core_clk leaf: driven by one of the tree's free buffers,
-# which reaches the core clock mux through buffers alone, so behind no
-# clock gate, and loading only register clock pins that are not a lane's
-# launch flops, and spare clock buffers.
-proc free_core_leaf {net} {
-  global spare_master spares
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [dict get $spare_master clkbuf] ||
-      [string match spare_* [[$driver getInst] getName]] || [llength [$net getBTerms]] > 0} {
-    return 0
-  }
-  set inst [$driver getInst]
-  set root 0
+# The core_clk tree's nets that may carry spare clocks. A free-running leaf
+# is driven by one of the tree's free buffers and loads only register clock
+# pins that are not a lane's launch flops. A level net is driven by one of
+# the tree's level buffers and loads only the clock pins of clock gates,
+# free buffers and spare clock buffers. Both must reach the core clock mux
+# through buffers alone, so no clock gate lies above them.
+source flow/settings_route.tcl
+proc reaches_core_mux {inst} {
   for {set depth 0} {$depth < 30} {incr depth} {
     set input [[$inst findITerm A] getNet]
     if {$input eq "NULL" || [set up [$input getFirstOutput]] eq "NULL"} {
@@ -404,14 +396,23 @@ proc free_core_leaf {net} {
     }
     set inst [$up getInst]
     if {[string map {\\ {}} [$inst getName]] eq "u_core_clock_mux/clock_select"} {
-      set root 1
-      break
+      return 1
     }
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return 0
     }
   }
-  if {!$root} {
+  return 0
+}
+
+proc free_core_leaf {net} {
+  global spare_master spares
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [dict get $spare_master clkbuf] ||
+      [string match spare_* [[$driver getInst] getName]] || ![reaches_core_mux [$driver getInst]]} {
     return 0
   }
   foreach iterm [$net getITerms] {
@@ -420,11 +421,32 @@ proc free_core_leaf {net} {
     }
     set load   [$iterm getInst]
     set master [$load getMaster]
-    if {[string match spare_g*_clkbuf_* [$load getName]] && [$master getName] eq [dict get $spare_master clkbuf]} {
-      continue
-    }
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] ||
         [[$iterm getMTerm] getName] ne $spares(clock_pin) || [string match *u_lane_out/out_* [$load getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc core_level_net {net} {
+  global spare_master cts
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $cts(buffer) ||
+      ![reaches_core_mux [$driver getInst]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load   [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {!([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK") &&
+        $master ne [dict get $spare_master clkbuf]} {
       return 0
     }
   }
@@ -482,8 +504,8 @@ proc spare_fault {inst} {
     }
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
     if {$function eq "clkbuf"} {
-      if {![free_core_leaf $net]} {
-        return "clock buffer input $pin is not on a free-running core_clk leaf"
+      if {![core_level_net $net]} {
+        return "clock buffer input $pin is not on a core_clk level net"
       }
       continue
     }
@@ -492,7 +514,7 @@ proc spare_fault {inst} {
         continue
       }
       if {$driver ne "NULL" && [string match spare_${group}_clkbuf_* [[$driver getInst] getName]] &&
-          [free_core_leaf [[[$driver getInst] findITerm A] getNet]]} {
+          [core_level_net [[[$driver getInst] findITerm A] getNet]]} {
         continue
       }
       return "clock pin $pin is neither on a free-running core_clk leaf nor on its group's clock buffer"

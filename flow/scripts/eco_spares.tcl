@@ -205,21 +205,21 @@ set members [lsort -decreasing -command {apply {{a b} {
 }}} $members]
 
 # ============================================================================
-# Spare flop clocks: leaves
+# Spare flop clocks: leaves and level nets
 # ============================================================================
 
-# A free-running leaf is a net driven by the tree's free buffer whose path
-# up to the core clock mux passes buffers only, so no clock gate, and whose
-# loads are all register clock pins, none of them a lane's launch flop.
-# Gated leaves, the launch rows, the forwarding cells, the SRAM clock
-# branches and the rx_fclk trees therefore never qualify.
-proc core_free_leaf {net} {
-  global spares
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spares(clock_buffer)} {
-    return 0
-  }
-  set inst [$driver getInst]
+# The core_clk tree has, above each register, a free buffer or a clock
+# gate, and above those a level net: a net driven by one of the tree's
+# level buffers, whose loads are only clock gates and free buffers. A
+# spare flop is clocked at the depth of every other register, so that it
+# counts in the tree's skew like them. A group close to a register of a
+# free-running leaf (a net driven by a free buffer, so behind no clock
+# gate) joins its flops to that leaf. Any other group gets a clock buffer
+# of the tree's free-buffer cell, which joins a level net beside one of
+# its loads as one more free buffer and drives the group's flops. The
+# launch rows, forwarding cells, SRAM clock branches and rx_fclk trees
+# are never used: their nets have other loads, or reach no core clock mux.
+proc reaches_core_mux {inst} {
   for {set depth 0} {$depth < 30} {incr depth} {
     set input [[$inst findITerm A] getNet]
     if {$input eq "NULL" || [set up [$input getFirstOutput]] eq "NULL"} {
@@ -227,13 +227,26 @@ proc core_free_leaf {net} {
     }
     set inst [$up getInst]
     if {[string map {\\ {}} [$inst getName]] eq "u_core_clock_mux/clock_select"} {
-      break
+      return 1
     }
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return 0
     }
   }
-  if {$depth == 30} {
+  return 0
+}
+
+proc is_free_buffer {inst} {
+  global spares
+  return [expr {[[$inst getMaster] getName] eq $spares(clock_buffer) && ![string match spare_* [$inst getName]]}]
+}
+
+# A free-running leaf: driven by a free buffer of the core_clk tree, loading
+# only register clock pins, none of them a lane's launch flop.
+proc core_free_leaf {net} {
+  global spares
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_free_buffer [$driver getInst]] || ![reaches_core_mux [$driver getInst]]} {
     return 0
   }
   foreach iterm [$net getITerms] {
@@ -250,98 +263,174 @@ proc core_free_leaf {net} {
   return 1
 }
 
-# Headroom of a leaf from the 1.1 parasitics: worst slew at its clock pins,
-# setup slack after its registers and hold slack into them, both corners,
-# against the worst setup and hold of release 1.1.
-set worst_setup [tcl::mathfunc::min {*}[lmap {late early} $before {set late}]]
-set worst_hold  [tcl::mathfunc::min {*}[lmap {late early} $before {set early}]]
-set leaves {}
-foreach net [$block getNets] {
-  if {![core_free_leaf $net]} {
-    continue
+# A level net: driven by the tree's level buffer, loading only the clock
+# pins of clock gates and the inputs of free buffers.
+proc core_level_net {net} {
+  global cts
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $cts(buffer) ||
+      ![reaches_core_mux [$driver getInst]]} {
+    return 0
   }
-  set leaf_pins {}
-  set slew  0.0
-  set leaf_setup 1e9
-  set leaf_hold  1e9
+  set loads 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    set name [string map {\\ {}} [$inst getName]]
+    if {!([string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK") &&
+        ![is_free_buffer $inst]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
+# Registers below a net of the tree, through clock gates and free buffers
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [is_free_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[registers_below [$output getNet]]
+        }
+      }
+    } else {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Headroom from the 1.1 parasitics, against the worst setup and hold of
+# release 1.1: worst slew at the net's pins, and setup slack after the
+# registers below it and hold slack into them, both corners.
+set worst_setup [tcl::mathfunc::min {*}[lmap {late early} $before {set late}]]
+set worst_hold  [tcl::mathfunc::min {*}[lmap {late early} $before {set early}]]
+proc headroom {net} {
+  global spares worst_setup worst_hold
+  set slew 0.0
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+    set slew [expr {max($slew, [get_property [get_pins $name] slew_max])}]
     set box  [$inst getBBox]
-    lappend leaf_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set slew [expr {max($slew, [get_property [get_pins $name/$spares(clock_pin)] slew_max])}]
-    foreach pin [get_pins $name/*] {
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set setup 1e9
+  set hold  1e9
+  foreach inst [registers_below $net] {
+    foreach pin [get_pins [string map {\\ {}} [$inst getName]]/*] {
       if {[get_property $pin direction] eq "output"} {
         set value [get_property $pin slack_max]
         if {[string is double -strict $value]} {
-          set leaf_setup [expr {min($leaf_setup, $value)}]
+          set setup [expr {min($setup, $value)}]
         }
       } elseif {![get_property $pin is_clock]} {
         set value [get_property $pin slack_min]
         if {[string is double -strict $value]} {
-          set leaf_hold [expr {min($leaf_hold, $value)}]
+          set hold [expr {min($hold, $value)}]
         }
       }
     }
   }
-  set ok [expr {$slew <= $spares(leaf_slew) && $leaf_setup >= $worst_setup + $spares(leaf_margin) &&
-                $leaf_hold >= $worst_hold + $spares(leaf_margin)}]
-  dict set leaves [$net getName] [list $net $leaf_pins [llength $leaf_pins] $slew [list $leaf_setup $leaf_hold] $ok]
-}
-set usable 0
-dict for {leaf entry} $leaves {
-  incr usable [lindex $entry 5]
-}
-utl::info FLW 414 "[dict size $leaves] free-running core_clk leaves, $usable with headroom."
-if {[dict size $leaves] == 0} {
-  utl::error FLW 415 "No free-running core_clk leaf found."
+  set ok [expr {$slew <= $spares(leaf_slew) && $setup >= $worst_setup + $spares(leaf_margin) &&
+                $hold >= $worst_hold + $spares(leaf_margin)}]
+  return [list $net $points [llength $points] $slew [list $setup $hold] $ok]
 }
 
-# A leaf serves at most three groups. The groups are served farthest
-# first, by the distance along the axes from the group's point to the
-# nearest register of a leaf with headroom, so that the side strips and
-# the outer channels, far from every register, keep the leaves nearest to
-# them; each group then takes the nearest leaf with room left. Where that
-# leaf's register lies within the direct branch, the group's flops join
-# the leaf. Otherwise a clock buffer beside that register takes the leaf
-# and drives the flops, so that the leaf takes one pin and a short stub
-# and the longer wire is the group's own.
+set leaves {}
+set levels {}
+foreach net [$block getNets] {
+  if {[core_free_leaf $net]} {
+    dict set leaves [$net getName] [headroom $net]
+  } elseif {[core_level_net $net]} {
+    dict set levels [$net getName] [headroom $net]
+  }
+}
+foreach kind {leaves levels} {
+  set usable($kind) 0
+  dict for {name entry} [set $kind] {
+    incr usable($kind) [lindex $entry 5]
+  }
+}
+utl::info FLW 414 "[dict size $leaves] free-running core_clk leaves, $usable(leaves) with headroom;\
+  [dict size $levels] level nets, $usable(levels) with headroom."
+if {$usable(leaves) == 0 || $usable(levels) == 0} {
+  utl::error FLW 415 "No core_clk leaf or level net with headroom found."
+}
+
+# Nearest pin of each net with headroom, {distance net x y}, measured along
+# the axes from the group's point
+proc nearest_pins {nets gx gy extra limit} {
+  set list {}
+  dict for {name entry} $nets {
+    lassign $entry net points count slew slack ok
+    if {!$ok || $count + $extra > $limit} {
+      continue
+    }
+    set best {}
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {abs($px - $gx) + abs($py - $gy)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $name $px $py]
+      }
+    }
+    lappend list $best
+  }
+  return [lsort -integer -index 0 [lsort -index 1 $list]]
+}
+
+# A group whose point lies within the direct branch of a leaf's register
+# joins its flops to that leaf. The other groups are served farthest first,
+# by the distance to the nearest level net pin with headroom, so that the
+# side strips and outer channels keep the level nets nearest to them; each
+# takes the nearest level net with room left, at most three groups a net.
 set flop_count 0
 foreach entry $spares(group) {
   if {[lindex $entry 0] eq "sdfh"} {
     set flop_count [lindex $entry 2]
   }
 }
-set options {}
-foreach group $groups {
-  lassign $group name kind gx gy
-  set list {}
-  dict for {leaf entry} $leaves {
-    lassign $entry net leaf_pins count slew slack ok
-    if {!$ok || $count + $flop_count > $spares(leaf_pins)} {
-      continue
-    }
-    set best {}
-    foreach pin $leaf_pins {
-      lassign $pin px py
-      set distance [expr {abs($px - $gx) + abs($py - $gy)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $leaf $px $py]
-      }
-    }
-    lappend list $best
-  }
-  if {[llength $list] == 0} {
-    utl::error FLW 416 "No leaf with headroom for group $name."
-  }
-  lappend options [list $name $kind [lsort -integer -index 0 [lsort -index 1 $list]]]
-}
 set direct_branch [expr {round($spares(direct_branch) * $dbu)}]
 set clocking {}
 set served   {}
+set options  {}
+foreach group $groups {
+  lassign $group name kind gx gy
+  set direct {}
+  foreach candidate [nearest_pins $leaves $gx $gy $flop_count $spares(leaf_pins)] {
+    lassign $candidate distance leaf
+    if {$distance <= $direct_branch && ![dict exists $served $leaf]} {
+      set direct $candidate
+    }
+    break
+  }
+  if {$direct ne ""} {
+    lassign $direct distance leaf
+    dict set served $leaf 1
+    dict set leaves $leaf [lreplace [dict get $leaves $leaf] 2 2 [expr {[lindex [dict get $leaves $leaf] 2] + $flop_count}]]
+    dict set clocking $name [list $leaf $distance direct]
+    continue
+  }
+  set list [nearest_pins $levels $gx $gy 1 $spares(level_pins)]
+  if {[llength $list] == 0} {
+    utl::error FLW 416 "No level net with headroom for group $name."
+  }
+  lappend options [list $name $kind $list]
+}
 set buffer_groups {}
 foreach option [lsort -decreasing -command {apply {{a b} {
   expr {[lindex $a 2 0 0] - [lindex $b 2 0 0]}
@@ -349,36 +438,25 @@ foreach option [lsort -decreasing -command {apply {{a b} {
   lassign $option name kind list
   set chosen {}
   foreach candidate $list {
-    lassign $candidate distance leaf px py
-    set count [lindex [dict get $leaves $leaf] 2]
-    set added [expr {$distance <= $direct_branch ? $flop_count : 1}]
-    if {(![dict exists $served $leaf] || [dict get $served $leaf] < $spares(leaf_groups)) &&
-        $count + $added <= $spares(leaf_pins)} {
+    lassign $candidate distance level px py
+    if {(![dict exists $served $level] || [dict get $served $level] < $spares(level_groups)) &&
+        [lindex [dict get $levels $level] 2] + 1 <= $spares(level_pins)} {
       set chosen $candidate
       break
     }
   }
   if {$chosen eq ""} {
-    utl::error FLW 417 "No leaf with room left for group $name."
+    utl::error FLW 417 "No level net with room left for group $name."
   }
-  lassign $chosen distance leaf px py
-  dict incr served $leaf
-  dict set leaves $leaf [lreplace [dict get $leaves $leaf] 2 2 [expr {[lindex [dict get $leaves $leaf] 2] + $added}]]
-  if {$added == $flop_count && $distance <= $direct_branch} {
-    dict set clocking $name [list $leaf $distance direct]
-  } else {
-    dict set clocking $name [list $leaf $distance buffer]
-    lappend buffer_groups [list $name $kind $px $py [list [list clkbuf $spares(clock_buffer) 0]]]
-  }
-}
-foreach group $groups {
-  if {![dict exists $clocking [lindex $group 0]]} {
-    utl::error FLW 422 "No leaf left for group [lindex $group 0]."
-  }
+  lassign $chosen distance level px py
+  dict incr served $level
+  dict set levels $level [lreplace [dict get $levels $level] 2 2 [expr {[lindex [dict get $levels $level] 2] + 1}]]
+  dict set clocking $name [list $level $distance buffer]
+  lappend buffer_groups [list $name $kind $px $py [list [list clkbuf $spares(clock_buffer) 0]]]
 }
 set buffer_groups [lsort -index 0 $buffer_groups]
 utl::info FLW 418 "[expr {[dict size $clocking] - [llength $buffer_groups]}] groups clock their flops from a leaf\
-  within $spares(direct_branch) um, [llength $buffer_groups] through a clock buffer beside their leaf."
+  within $spares(direct_branch) um, [llength $buffer_groups] through a clock buffer on a level net."
 
 # ============================================================================
 # Wires over the free sites
@@ -647,13 +725,18 @@ foreach entry $placed {
 # Spare flop clocks: connections
 # ============================================================================
 
-# A group's flops join its leaf, or its clock buffer's net, which the leaf
-# drives. Each leaf that takes a pin loses its wires and is routed again.
+# A group's flops join its leaf, or its clock buffer's net, whose buffer
+# joins a level net. Each leaf or level net that takes a pin loses its wires
+# and is routed again.
 set clock_nets  {}
 set leaf_routed {}
 dict for {name entry} $clocking {
   lassign $entry leaf distance how
-  set leaf_net [lindex [dict get $leaves $leaf] 0]
+  if {$how eq "buffer"} {
+    set leaf_net [lindex [dict get $levels $leaf] 0]
+  } else {
+    set leaf_net [lindex [dict get $leaves $leaf] 0]
+  }
   set flops  {}
   set buffer {}
   foreach spare $placed {
@@ -679,15 +762,15 @@ dict for {name entry} $clocking {
   foreach flop $flops {
     [$flop findITerm $spares(clock_pin)] connect $net
   }
-  dict set leaf_routed $leaf 1
+  dict set leaf_routed $leaf $leaf_net
 }
 foreach leaf [dict keys $leaf_routed] {
-  set wire [[lindex [dict get $leaves $leaf] 0] getWire]
+  set wire [[dict get $leaf_routed $leaf] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 419 "[dict size $leaf_routed] leaves take spare clock pins, [llength $clock_nets] group clock nets added."
+utl::info FLW 419 "[dict size $leaf_routed] leaves and level nets take spare clock pins, [llength $clock_nets] group clock nets added."
 
 # Kept from now on, so that no later repair or removal touches them
 foreach entry $placed {
@@ -838,22 +921,27 @@ puts $plan [format "spare cell area         %8.2f um2" $area]
 puts $plan [format "farthest logic cell     %8.2f um from a group (%s)" [expr {[lindex $farthest 0] / $dbu}] [lindex $farthest 1]]
 puts $plan [format "tie nets                %8d" [expr {[llength $new_nets] - [llength $clock_nets]}]]
 puts $plan [format "group clock nets        %8d" [llength $clock_nets]]
-puts $plan [format "leaves routed again     %8d" [dict size $leaf_routed]]
+puts $plan [format "tree nets routed again  %8d" [dict size $leaf_routed]]
 puts $plan [format "cells under a wire      %8d" $under]
 puts $plan [format "nets beside a spare     %8d" [dict size $neighbours]]
 puts $plan [format "fill cells taken out    %8d" [llength $removed]]
 puts $plan [format "fill cells placed       %8d" $added_fill]
 
-# Clock of each group's flops: the leaf, the distance from the group's
-# point to its nearest register, and the leaf's headroom on 1.1
+# Clock of each group's flops: the leaf or level net, the distance from the
+# group's point to its nearest pin, the net's pins with the spares, and its
+# headroom on 1.1
 puts $plan ""
-puts $plan [format "%-6s %-8s %-16s %9s %-7s %6s %11s %11s %11s" group region leaf distance clock pins \
+puts $plan [format "%-6s %-8s %-16s %9s %-7s %6s %11s %11s %11s" group region net distance clock pins \
   "slew SS" "setup" "hold"]
 foreach group $groups {
   lassign $group name kind
   lassign [dict get $clocking $name] leaf distance how
-  lassign [dict get $leaves $leaf] net leaf_pins count slew slack
-  puts $plan [format "%-6s %-8s %-16s %6.2f um %-7s %6d %8.2f ps %8.2f ps %8.2f ps" $name $kind $leaf \
+  if {$how eq "buffer"} {
+    lassign [dict get $levels $leaf] net leaf_pins count slew slack
+  } else {
+    lassign [dict get $leaves $leaf] net leaf_pins count slew slack
+  }
+  puts $plan [format "%-6s %-8s %-16s %6.2f um %-7s %6d %8.2f ps %8.2f ps %8.2f ps" $name $kind [$net getName] \
     [expr {$distance / double($dbu)}] $how $count $slew {*}$slack]
 }
 close $plan
@@ -894,7 +982,7 @@ foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName
   puts $file [format "%-28s %-24s %12.2f" [$inst getName]/$spares(clock_pin) [[$iterm getNet] getName] $slew]
 }
 foreach leaf [lsort [dict keys $leaf_routed]] {
-  foreach iterm [[lindex [dict get $leaves $leaf] 0] getITerms] {
+  foreach iterm [[dict get $leaf_routed $leaf] getITerms] {
     if {[$iterm isInputSignal]} {
       set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
       set worst_leaf [expr {max($worst_leaf, [get_property [get_pins $name] slew_max])}]
@@ -903,9 +991,9 @@ foreach leaf [lsort [dict keys $leaf_routed]] {
 }
 puts $file ""
 puts $file [format "worst slew at a spare flop          %8.2f ps" $worst_spare]
-puts $file [format "worst slew on a leaf that took one  %8.2f ps" $worst_leaf]
+puts $file [format "worst slew on a tree net that took one %6.2f ps" $worst_leaf]
 close $file
-utl::info FLW 420 [format "Worst clock slew at SS: %.2f ps at a spare flop, %.2f ps on the leaves that took them." \
+utl::info FLW 420 [format "Worst clock slew at SS: %.2f ps at a spare flop, %.2f ps on the tree nets that took them." \
   $worst_spare $worst_leaf]
 
 utl::redirectFileBegin $spare_reports/spare_leakage.rpt
