@@ -15,8 +15,8 @@ failing case, and the plan was changed as stated. Findings R1 to R13 come
 from the first review. S1 to S5 come from a second review of the plan and
 were settled in the Solan-RPB Interface Specification (sections 3, 4.3 to
 4.6, 5.2, 6.2 and 7). V1 and V2 come from a review of the release 1.0
-hand-off views, and V3 from a review of the release notes for chip
-integration.
+hand-off views, V3 from a review of the release notes for chip
+integration, and V4 from the release 1.2 sign-off.
 
 A serious finding breaks data, progress or a target in normal use. A minor
 one affects a rare case, the test mode or a simulation model only.
@@ -262,3 +262,24 @@ The findings, their fixes and the runs that cover them are listed below.
        failing trials (Solan-RPB Release 1.2 Spare Cell Record, section 7)
      - ran in R15: 12 drawing layers changed in 1.1 and 21 in 1.2; each
        trial failed or showed its change
+   * - V4
+     - Release 1.2 (commit 1562af3) failed its release bars on the
+       constrained check alone: check_setup reported the 76 spare flops as
+       unclocked registers. Their clock pins were meant to be tied low and
+       were in fact open, since the stage tied only SIGNAL-type pins and
+       the floorplan and scan check read only those.
+     - serious
+     - The spare stage clocks every spare flop on the core_clk tree at the
+       depth of the other registers: on a free-running leaf within 3 um of
+       one of its registers, or behind a group clock buffer that hangs on a
+       level net of the tree as one more free buffer, each net chosen with
+       headroom in slew, load and slack (Solan-RPB Design Specification,
+       section 15.4). The floorplan and scan check judges clock pins and
+       accepts a spare flop only on such a leaf or its group's buffer.
+     - make spares-signoff on development run E8, the clock tree and
+       clock slew checks, and six failing trials of the floorplan and scan
+       check (Solan-RPB Own Checks Record, section 3.1)
+     - E8: SIGNOFF PASS with constrained 19 of 19, every own script
+       passed, spare flops 267.1 to 302.8 ps at SS inside the registers'
+       spread; each trial failed. The release run of this version is not
+       yet made

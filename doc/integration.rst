@@ -22,14 +22,18 @@ described in the Solan-RPB Design Specification.
 Three releases are made. Release 1.1 differs from release 1.0 only in
 the parity of the stored word, and was made as a functional ECO on the
 1.0 layout. Release 1.2 adds spare cells to the 1.1 layout, so that later
-fixes can be metal-only (section 11). The views and figures in these
-notes are those of run R15, ``make signoff`` in one go from a fresh
-clone, which rebuilt and signed off all three releases (section 2.3).
-Its --release runs gave SIGNOFF PASS for 1.0 and 1.1. Release 1.2 gave
-SIGNOFF OPEN, and fails the release bars, on the sign-off command's
-constrained check alone, which reports the 76 spare flops as unclocked
-registers since their clock pins are tied low (section 11.3). Each item
-that is still open stands in the sign-off pending list with its figure.
+fixes can be metal-only (section 11). The figures in these notes are
+those of run R15, ``make signoff`` in one go from a fresh clone, which
+rebuilt and signed off all three releases (section 2.3). Its --release
+runs gave SIGNOFF PASS for 1.0 and 1.1. The first version of release 1.2
+(commit 1562af3) gave SIGNOFF OPEN and failed the release bars on the
+sign-off command's constrained check alone, which reported the 76 spare
+flops as unclocked registers: their clock pins were open. The second
+version clocks them on the core_clk tree (section 11.3); it passed every
+check and own script in the development run E8, and its views under
+views/release_1_2 are E8's, but its release run has not been made, so it
+is not yet released. Each item that is still open stands in the sign-off
+pending list with its figure.
 
 2. Hand-off views
 =================
@@ -74,8 +78,9 @@ LEF, Liberty models and pin file are committed under views/release_1_1,
 and its skew table is runs/r13_lane_skew_1_1.txt. The views of release
 1.2 are built into build/views_spares by ``make spares-views`` from the
 1.2 database, with the spare map beside them. Its LEF, Liberty models,
-pin file and spare map are committed under views/release_1_2, and its
-skew table is runs/r15_lane_skew_1_2.txt. The sign-off command holds each
+pin file and spare map are committed under views/release_1_2, from run E8
+for the second version, and its skew table is runs/e8_lane_skew_1_2.txt
+(runs/r15_lane_skew_1_2.txt for the first version). The sign-off command holds each
 release's committed views equal to the rebuilt ones in its own
 configuration.
 
@@ -130,8 +135,12 @@ lane at SS and FF, are kept with the run records.
 -------------------
 
 The figures of release 1.2 are given below. All of them come from run
-R15 and were measured on its 1.2 database by the sign-off command or by
-the project's own checks. Releases 1.0 and 1.1 gave the same figures in
+R15 and were measured on its 1.2 database, the first version, by the
+sign-off command or by the project's own checks. The second version
+(development run E8) differs from them by at most 0.1 ps in any timing,
+clock or lane figure; it adds 33 group clock buffers (717 spare cells in
+all) and puts the power at TT at 89.9 mW (Solan-RPB Release 1.2 Spare Cell
+Record, section 8.4). Releases 1.0 and 1.1 gave the same figures in
 R15 as in runs R13 and R14, and release 1.2 differs from 1.1 by at most
 0.1 ps in any timing, clock or lane figure (Solan-RPB Release 1.2 Spare
 Cell Record, section 6). The figures that rest on the SRAM's typical-only
@@ -497,13 +506,19 @@ Release   Commit    Change
                     1.0 abstract
 1.2       1562af3   38 groups of spare cells added to the 1.1 layout, so that
                     later fixes can be metal-only. Function, ports, pins,
-                    abstract and timing are those of 1.1
+                    abstract and timing are those of 1.1. Superseded: the
+                    spare flops' clock pins were open
+1.2       10115fe   second version, not yet released: the spare flops are
+                    clocked on the core_clk tree, 33 group clock buffers
+                    added. Function, ports, pins and abstract are those of
+                    1.1, and timing is within 0.1 ps of 1.1 (run E8)
 ========  ========  ==========================================================
 
 The layers that each release changed against the release before are
 listed below. They come from a comparison of the flattened GDS files,
 layer by layer (flow/scripts/gds_layers.py, ``make layers-1-1`` and
-``make layers-1-2``, run by ``make signoff``), in run R15. Pin and label
+``make layers-1-2``, run by ``make signoff``), in run R15; for the second
+version of 1.2, E8's comparison changed the same layers. Pin and label
 layers, which carry text only, are left out. Note that the GDS holds the
 SRAM macros as empty cells, so a change inside a macro would not show.
 
@@ -575,9 +590,10 @@ cell has a group within about 30 um and each channel cell within about
 
 Every spare input is tied to one of its group's two tie nets, and every
 output is open, except for the spare flops' clocks. A spare flop's clock
-pin is on a free-running leaf of the core_clk tree, either directly or
-through its group's clock buffer (spare_<group>_clkbuf_0, a BUFx4f beside
-a register of the leaf), and its D, SI and SE pins are tied low. The flop
+pin is on the core_clk tree at the depth of every other register: on a
+free-running leaf beside one of its registers, or behind its group's clock
+buffer (spare_<group>_clkbuf_0, a BUFx4f that hangs on a level net of the
+tree as one more free buffer). Its D, SI and SE pins are tied low. The flop
 is therefore a clocked register holding 0, counted as a core_clk tree
 sink, and on no scan chain; in shift mode it takes scan_clk through the
 tree like every other core_clk register. The spares are named
@@ -607,10 +623,9 @@ inputs stay tied. The fix then changes M1 and the layers above it alone.
 A fix that needs a core_clk register uses a spare flop as it stands: its
 clock is in place, so only D (and Q, from the QN pin through a spare
 inverter where the polarity matters) are connected in metal, and the flop
-can join a scan chain through its SI and SE pins. Its clock arrives with
-the registers of its leaf, or one buffer later behind a group clock
-buffer; the new path is timed with the flop's own latency from the
-sign-off parasitics. A fix that needs a gated core_clk or an rx_fclk
+can join a scan chain through its SI and SE pins. Its clock arrives at the
+depth of the other core_clk registers, within their spread, and the new
+path is timed with the flop's own latency from the sign-off parasitics. A fix that needs a gated core_clk or an rx_fclk
 register moves the flop's clock pin as well: it is cut from its leaf or
 group clock net and joined to a leaf of the wanted gate or rx_fclk tree
 near the flop, and the tree that loses or gains the pin is timed again,
@@ -623,17 +638,20 @@ views/release_1_2. The table below states which views changed and what
 chip integration must read again.
 
 ============  ===========================================  ===============
-View          1.2 against 1.1                              Read again
+View          1.2 (second version, E8) against 1.1          Read again
 ============  ===========================================  ===============
-GDS           684 cells added, fill around them, the       yes
-              wires of the tie nets and of 49
+GDS           717 cells added (684 spares and ties, 33     yes
+              group clock buffers), fill around them, the
+              wires of the 109 new nets, of the 29 tree
+              nets that took a spare clock pin and of 47
               neighbouring nets
 LEF           equal                                        no
-Netlist       684 cells and 76 nets added                  yes
-SPEF          the tie nets and 49 neighbouring nets        yes
+Netlist       717 cells and 109 nets added, 29 tree nets   yes
+              with new loads
+SPEF          the new and changed nets                     yes
 SDC           equal                                        no
-Liberty       arc values within 0.33 ps                    yes
+Liberty       rebuilt from the 1.2 database                yes
 Pin file      equal                                        no
-Spare map     new                                          yes
-Skew table    runs/r15_lane_skew_1_2.txt                   yes
+Spare map     new, with each spare flop's clock net        yes
+Skew table    equal to 1.1's within 0.1 ps (E8)            no
 ============  ===========================================  ===============

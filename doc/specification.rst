@@ -682,7 +682,8 @@ side strip  11.02 x 85.08 um, 2     30 um  1 x 2  11.02 x 42.54 um, 21.98 um
 ==========  ======================  =====  =====  ==========================
 
 This gives 38 groups (18 in the band, 16 in the channels and 4 in the side
-strips), 684 cells in all, or 0.95% of the 72,290 logic cells. The spares
+strips), 684 cells in all, or 0.95% of the 72,290 logic cells, and 717
+with the 33 group clock buffers of section 15.4 (run E8). The spares
 and ties take 84.77 um2, 0.76% of the cell area of release 1.1. Their
 leakage at the SS corner is 7.5 uW by the stage's power report. With the
 groups placed, the farthest logic cell lies 30.37 um from the centre of
@@ -727,37 +728,54 @@ fails if one is on a chain.
 15.4 Spare flop clocks
 ----------------------
 
-Each spare flop is clocked from a free-running leaf of the core_clk tree:
-a net driven by one of the tree's free buffers (the BUFx4f that stands for
-a clock gate in front of registers without one, section 8.1), which
-reaches the core clock mux through buffers alone. A leaf behind a clock
-gate, a lane's launch row or forwarding cell, an SRAM clock branch and
-every rx_fclk tree are never used. A later fix that needs a register
+Each spare flop is clocked at the depth of every other core_clk register,
+so that it counts in the tree's insertion and skew like them. Above each
+register of the core_clk tree stands a clock gate or a free buffer (the
+BUFx4f that stands for a gate in front of registers without one, section
+8.1), and above those a level net, driven by one of the tree's level
+buffers (SLVT BUFx12) and loading only clock gates and free buffers.
+
+- A group whose point lies within 3 um, along the axes, of a register of a
+  free-running leaf (a net driven by a free buffer, so behind no clock
+  gate) joins its two flops to that leaf. Two SDFHx1 clock pins (0.46 fF
+  each at SS) load the leaf about as much as one BUFx4f input (0.98 fF).
+- Every other group gets a clock buffer of the tree's free-buffer cell
+  (BUFx4f, LVT), named spare_<group>_clkbuf_0 and placed on fill sites
+  beside the load of a level net nearest the group, like the other spares.
+  The buffer joins the level net as one more free buffer, and drives the
+  group's flops over the group's own wire (spare_<group>_clock).
+
+No net behind a clock gate, no launch row, forwarding cell or SRAM clock
+branch and no rx_fclk tree is used: their nets have other loads or reach
+no core clock mux through buffers alone. A later fix that needs a register
 therefore finds its clock in place and connects D and Q in metal; one that
 needs a gated or rx_fclk clock moves the clock pin as well (Solan-RPB
 Integration Notes, release 1.2).
 
-A leaf takes spare flops only with headroom, judged on the 1.1 parasitics
-by the stage:
+A leaf or level net takes spares only with headroom, judged by the stage
+on the 1.1 parasitics:
 
 - its worst clock slew at SS at most 47 ps, the bound at which the tree
   builder gives a clock gate its stronger cell (section 8.1), about 33 ps
   at TT against the 60 ps limit;
-- at most 30 clock pins with the spares, the tree's cluster size;
-- at least 10 ps of setup slack after its registers and of hold slack into
-  them at either corner, so that the few ps by which the added load moves
-  their clock keep them off the worst figures of release 1.1 (hold 5.03 ps
-  at FF).
+- at most 30 clock pins on a leaf, the tree's cluster size, and at most 11
+  loads on a level net, the tree's 8 and three spare buffers;
+- setup slack after the registers below it and hold slack into them at
+  least 3 ps above release 1.1's worst setup and hold at either corner, so
+  that the ps by which the added load and the new route move their clock
+  leave the worst figures where they are (a level net's new route moved
+  nearly all its registers by at most 3 ps in run E7).
 
-Each group takes the nearest leaf with headroom, measured along the axes
-from the group's point to the leaf's nearest register. Where that register
-lies within the group's reach (30 um, 15 um in the channels), both flops
-join the leaf. Where it lies farther, the group gets a clock buffer of the
-tree's free-buffer cell (BUFx4f, LVT), named spare_<group>_clkbuf_0 and
-placed on fill sites beside that register like the other spares. The
-buffer takes the leaf and drives the group's flops over the longer wire,
-so that the leaf itself takes one pin and a short branch. Each leaf that
+A leaf takes one group. A level net takes at most three, and the groups
+are served farthest first, by the distance to the nearest level net load
+with headroom, so that the side strips and outer channels, far from every
+register, keep the level nets nearest to them. Each leaf or level net that
 takes a pin loses its wires and is routed again with the spares.
+
+A clock buffer hung on a leaf instead, the first plan, puts the group's
+flops one buffer and the wire after the leaf's registers: up to 350.9 ps
+at SS, over the 350 ps insertion and 80 ps skew targets (Solan-RPB Release
+1.2 Spare Cell Record, section 8).
 
 15.5 Sign-off
 -------------
@@ -768,9 +786,11 @@ names the patched RTL, bench and synthesized netlist of release 1.1, since
 the function is that of 1.1. Its [frozen] table holds ports, pins, pin
 order, outline, placement, clock tree and logic to the 1.1 final database.
 The check accepts the unconnected spare gates in logic and clock tree, but
-counts each spare flop there as an added register and tree sink, so the
-spare flops are listed as an exception with that reason. Its goals bound
-the edit by the cells added and the nets that the router moves, as derived
-in the Solan-RPB Release 1.2 Spare Cell Record. The 1.2 hand-off views and
+counts each spare flop there as an added register and an added sink of
+the core_clk tree, and each group clock buffer as an added tree cell, so
+both are listed as exceptions with that reason. Its goals bound the edit
+by the cells added and the nets rerouted (the tie nets, the group clock
+nets, the leaves that take a spare clock pin and the nets beside the
+spares), as derived in the Solan-RPB Release 1.2 Spare Cell Record. The 1.2 hand-off views and
 the spare map are built from the 1.2 database and committed under
 views/release_1_2.

@@ -25,6 +25,11 @@ clock_trees            insertion over every sink of each tree (the core_clk
                        registers, SRAM clock pins and launch flops, and every
                        register of an rx lane), skew over the core_clk
                        registers and each lane's capture flops, SS and FF
+clock_slew             slew at every input pin of every clock tree, from the
+                       output of its clock mux down, judged against 60 ps at
+                       TT in the func and shift modes, and reported at SS and
+                       FF; the entry pins from the clock ports to the muxes
+                       are reported apart and not judged
 utilization_vt         core utilization and the SLVT share of cells (at most
                        35%)
 scan shift             a PRBS31 sequence through each of the 16 chains of the
@@ -165,11 +170,110 @@ floorplan and scan check passed with every spare tied and open, and the
 scan shift simulation passed on all 16 chains with the 76 spare flops off
 them.
 
+3.1 Clocked spare flops
+-----------------------
+
+In the second version of release 1.2 the spare flops are clocked on the
+core_clk tree (Solan-RPB Design Specification, section 15.4), and the
+floorplan and scan check was changed to match. It now takes a spare flop's
+clock pin only on a free-running core_clk leaf (a net driven by one of the
+tree's free buffers, loading only register clock pins that are not launch
+flops), or on its group's clock buffer, whose input must be on a core_clk
+level net (driven by one of the tree's level buffers, loading only clock
+gates, free buffers and spare clock buffers) and whose output must drive
+only the group's flops. Both nets must reach the core clock mux through
+buffers alone. The exclusion of spare flops from check_setup's unclocked
+pins was taken out, so a spare flop reported unclocked now fails the
+constrained line.
+
+The spare rule had read only pins of type SIGNAL. A flop's clock pin is of
+type CLOCK in the kit's LEF, so the check never looked at the spare flops'
+clock pins. On the 1.2 database of R15 (commit 1562af3) those pins were in
+fact open, not tied low as the records of that release said: the stage
+tied only SIGNAL inputs. The check now judges SIGNAL and CLOCK pins. The
+trials below ran with the check of this version, on the R15 database, on
+the database of development run E6 (an earlier plan, with the group
+buffers on leaves) and on copies of the E8 database, each made by a
+scratch script that lifted the keep and moved one pin. On the E8 database
+itself the check passed, 717 spares tied, open and clocked as planned.
+
+=====================  ===============================================  ===========================
+Check                  Bad input                                        Result
+=====================  ===============================================  ===========================
+floorplan and scan     copy of E8 with the clock pin of                 FAIL on spare cells (clock
+                       spare_g00_sdfh_0 on its group's tie net          pin CLK is neither on a
+                       spare_g00_low_0                                  free-running core_clk leaf
+                                                                        nor on its group's clock
+                                                                        buffer), scan enable and
+                                                                        input, and constrained
+                                                                        (1 unclocked register pin)
+floorplan and scan     copy of E8 with that clock pin on a gated leaf   FAIL on spare cells (same
+                       (the entry_clk net of g_lane[0]'s elastic        line) and scan enable and
+                       buffer entry 0, behind its clock gate)           input; constrained passed,
+                                                                        since the flop is clocked
+floorplan and scan     copy of E8 with the input of spare_g00_clkbuf_0  FAIL on spare cells (3
+                       moved from its level net to the leaf             faulty: the buffer and its
+                       free_clock_16                                    two flops)
+floorplan and scan     the database of E6, group buffers on leaves      FAIL on spare cells (103
+                                                                        faulty: the 33 buffers,
+                                                                        their 66 flops, and the 4
+                                                                        flops of two direct groups
+                                                                        whose leaves fed buffers)
+floorplan and scan     the 1.2 database of R15, flop clock pins open    FAIL on spare cells (76
+                                                                        faulty), scan enable and
+                                                                        input, and constrained
+                                                                        (76 unclocked pins)
+floorplan and scan     the tied and gated copies of E6 with the check   spare cells PASS on both:
+                       before the CLOCK-type fix                        the CLOCK-type pin was not
+                                                                        read. The tied copy failed
+                                                                        on constrained alone and
+                                                                        the gated copy passed every
+                                                                        line, which is how the
+                                                                        fault was found
+=====================  ===============================================  ===========================
+
+A spare that fails the rule is counted as an ordinary flop, so the scan
+check fails beside it. The spare map (flow/scripts/spare_map.tcl) had the
+same blind spot and now names each spare flop's clock net.
+
+3.2 Clock slew
+--------------
+
+The clock slew check (checks/clock_slew.tcl, run by checks/run.sh for
+every release) walks each clock in the database from its port through
+buffers, delay cells, clock gates and the clock muxes and reads the slew
+at every input pin on the way, worst of rise and fall, from the sign-off
+parasitics. It runs once for each corner and mode: TT, SS and FF, func and
+shift. The pins below the clock muxes are judged against 60 ps at TT; SS
+and FF are reported with a NOTE line; the entry pins from the ports to the
+muxes are reported apart (section 4). It fails on a missing Liberty,
+database, SPEF or SDC, an SDC warning, a mode without its clock ports, a
+pin without a slew, or an empty pin class. On the 1.1 database at TT it
+read 56.23 ps at register clock pins, which is the sign-off command's
+figure, 59.18 ps at clock gate pins and 59.84 ps at tree buffer pins.
+
+=====================  ===============================================  ===========================
+Check                  Bad input                                        Result
+=====================  ===============================================  ===========================
+clock slew, TT func    copy of the 1.1 database with                    FAIL, 18 of 17,510 tree
+                       free_clock_buffer_73 swapped to BUFx2            pins over 60 ps, worst
+                                                                        80.18 ps
+clock slew, TT func    the 1.1 database with the limit tightened to      FAIL, 38 pins over 50 ps
+                       50 ps (CHECK_CLOCK_SLEW_PS)
+=====================  ===============================================  ===========================
+
 4. Open points
 ==============
 
-The SDC does not limit slew on clock paths, so no clock slew script is
-run. The sign-off command judges clock-pin slew against 60 ps at TT.
-The four-state check runs on the RTL, not on the routed netlist. The scan
+The clock slew check judges tree pins at TT only, where the sign-off limit
+is set. At SS the trees of release 1.1 already exceed 60 ps at 109 pins
+in func mode (worst 69.6 ps, at a clock gate's clock pin of the rx_fclk3
+tree), and that figure is reported, not judged. The entry pins from the
+clock ports to the muxes are not judged: in shift mode at TT, scan_clk's
+entry reaches 64.25 ps at the input of its repair buffer wire13477 and
+61.10 ps at the core clock mux's input B1, in releases 1.0, 1.1 and 1.2
+alike, since the entry runs 130 um from the scan_clk pin to the mux
+beside the west core_clk pin. The sign-off command judges clock slew at
+register clock pins (56.23 ps at TT). The four-state check runs on the RTL, not on the routed netlist. The scan
 shift simulation runs only shift, with core_clk and rx_fclk held low, and
 does not check tx_fclk in shift.

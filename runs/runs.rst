@@ -267,6 +267,72 @@ area is the cell area without macros.
      - 72,974
      - 11,290
 
+   * - E4
+     - before 09544a0
+     - second version of the spare stage, spare flops clocked from free-running core_clk leaves (both flops on the nearest leaf with headroom within the group's reach, else a buffer beside the leaf), on the 1.1 database of the development build (1,118 s): 23 groups direct, 15 buffered; the stage's hold at FF fell from 5.03 to 2.42 ps, a spare flop saw 66.0 ps of clock slew at SS; dropped
+     - +13.86 (SS, stage)
+     - 0
+     - +2.42 (FF, stage)
+     - 0
+     - 0
+     - 72,989
+     - n/a
+
+   * - E5
+     - before 09544a0
+     - one group a leaf, direct only within 3 um, else a buffer beside the leaf's register (1,020 s): far groups were left leaves up to 226 um away and their flops saw up to 270 ps of clock slew at SS; dropped
+     - +13.84 (SS, stage)
+     - 0
+     - +4.90 (FF, stage)
+     - 0
+     - 0
+     - 73,007
+     - n/a
+
+   * - E6
+     - 09544a0
+     - up to three groups a leaf, farthest first (979 s), then make spares-signoff: SIGNOFF PASS (constrained 19 of 19, 179 nets rerouted), but the clock tree check failed at SS (core_clk insertion 350.9 ps over 350, skew 87.3 ps over 80: buffered spare flops 21 to 48 ps after their leaf); repeated by make with the committed script, byte-identical
+     - +9.2 (SS, func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 73,007
+     - n/a
+
+   * - R16
+     - 09544a0
+     - make signoff from a fresh clone of E6's commit; stopped by hand during the 1.0 views once E6's clock tree check had failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - E7
+     - before 10115fe
+     - group buffers on level nets of the tree, as one more free buffer, with 5 ps of slack headroom: only 17 of 128 level nets qualified, groups up to 157 um from their net, spare flop clock slew up to 194.7 ps at SS; dropped
+     - +13.73 (SS, stage)
+     - 0
+     - +5.03 (FF, stage)
+     - 0
+     - 0
+     - 73,007
+     - n/a
+
+   * - E8
+     - 10115fe
+     - as E7 with 3 ps of headroom: 5 groups direct, 33 buffered on 24 level nets (963 s); make spares-signoff: SIGNOFF PASS (30 passed, constrained 19 of 19, 185 nets rerouted against 229), every own script passed, spare flops 267.1 to 302.8 ps at SS inside the registers' spread; the development result of the second version, whose release run is not yet made
+     - +9.2 (SS, func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 73,007
+     - 11,294
+
 2. Records
 ==========
 
@@ -276,5 +342,5 @@ Record, which also holds the clock tree trials on R4's placement. The
 clock tree trials on the R1 placement are in the routing record, the
 trials of the own checks in the Solan-RPB Own Checks Record, and the
 hand-off views in the Solan-RPB Hand-off Views Record. Runs E1, R13 and R14
-are described in the Solan-RPB Release 1.1 ECO Record, and runs E2, E3 and
-R15 in the Solan-RPB Release 1.2 Spare Cell Record.
+are described in the Solan-RPB Release 1.1 ECO Record, and runs E2 to E8,
+R15 and R16 in the Solan-RPB Release 1.2 Spare Cell Record.

@@ -18,6 +18,12 @@ target spares-route) starts from the 1.1 final database as make rebuilds
 it and writes the 1.2 database, DEF, netlist and SPEF. The GDS is
 streamed from them by the flow's usual step.
 
+Sections 2 to 7 describe the first version of release 1.2 (commit
+1562af3, run R15), whose spare flops were meant to have their clock pins
+tied low. Section 8 describes the second version, which clocks the spare
+flops from the core_clk tree, and corrects that account: in the first
+version the spare flops' clock pins were open, not tied.
+
 2. Edit
 =======
 
@@ -312,7 +318,195 @@ without a change of the merged shape count as unchanged, and the shape
 counts in the report show such cases. GDS properties, text size and cell
 names are not compared.
 
-8. Not run
+8. Clocked spare flops
+======================
+
+8.1 Change
+----------
+
+With the spare flops' clocks off the tree, the sign-off command's
+constrained check reported them as unclocked registers, and 1.2 could not
+pass its release bars. The spare flops are now clocked from free-running
+leaves of the core_clk tree (Solan-RPB Design Specification, section
+15.4), so that a later fix that needs a register finds its clock in place.
+The spare gates, ties, group points, names and the rule that no placed
+cell of 1.1 moves are unchanged; the 1.0 and 1.1 stages and configurations
+are unchanged.
+
+Making that change showed that the first version's account was wrong.
+The stage tied only the inputs of type SIGNAL, and a flop's clock pin is
+of type CLOCK in the kit's LEF, so in R15's 1.2 database the 76 spare flop
+clock pins were open, not tied low, and its netlist has no connection on
+them. The floorplan and scan check read only SIGNAL pins too, so it did
+not see it, and the sign-off command's structure check had an [[allow]]
+entry for them as undriven pins. The check now reads CLOCK pins and fails
+on R15's database (Solan-RPB Own Checks Record, section 3.1).
+
+8.2 Development runs
+--------------------
+
+Each run applied the stage to the 1.1 database of the development build,
+which equals R15's byte for byte, on 8 threads. The stage's own timing
+lines are over both corners with the mode pins free and the outbound
+ports left out.
+
+=====  ==========================================  ==========================================
+Run    Rule                                        Result
+=====  ==========================================  ==========================================
+E4     nearest leaf with headroom (slew 47 ps at   23 groups joined 19 leaves directly
+       SS, 30 pins, 10 ps of setup and hold        (branches up to 26 um, up to five groups
+       slack at the leaf's registers); both flops  on a leaf), 15 got a buffer; hold at FF
+       join the leaf within the group's reach,     fell from 5.03 to 2.42 ps, leaf
+       else a buffer beside the leaf               registers moved by up to 7.2 ps at FF,
+                                                   one leaf's by 12.8 ps on average at SS,
+                                                   and a spare flop on a leaf saw 66.0 ps
+                                                   of slew at SS
+E5     slack headroom 5 ps above 1.1's worst;      5 direct, 33 buffers on 38 leaves; setup
+       each leaf serves one group; direct only     and hold within 0.13 ps, a buffered leaf's
+       within 3 um, else a buffer beside the       registers moved by at most 2.9 ps at FF
+       leaf's register                             and 3.6 ps at SS; but the side strips and
+                                                   outer channels were left leaves 100 to 226
+                                                   um away, and their flops saw up to 270 ps
+                                                   of slew at SS
+E6     as E5, with up to three groups on a leaf    5 direct, 33 buffers on 20 leaves, the
+       and the groups farthest from a leaf         longest group wire 62 um; setup 13.85 ps
+       served first                                (13.88 in 1.1), hold 5.03 ps (5.03);
+                                                   worst spare flop clock slew 56.6 ps and
+                                                   worst slew on a leaf that took one 51.1 ps
+                                                   at SS; 979 s. The buffered flops came 21
+                                                   to 48 ps after their leaf's registers, up
+                                                   to 350.9 ps at SS (g24): core_clk
+                                                   insertion 350.9 ps over 350 and skew 87.3
+                                                   ps over 80 at SS (clock tree check)
+E7     the group buffer joins a level net of the   5 direct, 33 buffers on 13 level nets;
+       tree (driven by a level buffer, loading     only 17 of 128 level nets had 5 ps of
+       clock gates and free buffers) beside its    slack above 1.1's worst over the 80 to
+       load nearest the group, as one more free    160 registers below each, so groups lay
+       buffer; same headroom over every register   up to 157 um from their net and a spare
+       below the net; at most 11 loads             flop saw 194.7 ps of slew at SS; setup
+                                                   13.73 ps, hold 5.03 ps; 1,830 registers
+                                                   moved, 485 of them by more than 2 ps and
+                                                   at most 3.8 ps at SS
+E8     as E7, with 3 ps of slack above 1.1's       5 direct, 33 buffers on 24 level nets;
+       worst                                       90 of 128 level nets qualified, the
+                                                   longest group wire 56 um (g36, east side
+                                                   strip); setup 14.26 ps (13.88 in 1.1),
+                                                   hold 5.03 ps (5.03); worst spare flop
+                                                   clock slew 47.0 ps at SS; spare flops
+                                                   267.1 to 302.8 ps at SS, inside the
+                                                   registers' 263.7 to 311.9 ps; every own
+                                                   target check passed; 963 s
+=====  ==========================================  ==========================================
+
+E4 showed that two flop pins on a branch across the reach load a leaf as
+much as several of its registers, and that the leaf's new route moves
+them further. The worst hold path of E4 captures on free_clock_58, which
+took two direct groups and two buffers; its slack fell by 10 ps with the
+launch clock unchanged. E5 and E6 hung a group buffer on a leaf beside one
+of its registers, which keeps the leaf's load small (in E6 its 151
+registers moved by -1.1 to +3.8 ps at FF and -0.6 to +6.2 ps at SS) but
+puts the flops one buffer and the wire after the leaf: 21 to 48 ps at SS,
+up to 350.9 ps, over the insertion and skew targets. E7 and E8 hang the
+buffer one level higher, beside a clock gate or free buffer of a level
+net, so that it is one more free buffer of the tree and the flops come at
+the depth of every other register.
+
+In E8, 3,804 registers of 1.1 moved by more than 0.05 ps against 1.1, by
+-0.9 to +3.1 ps at SS (1,201 by more than 1 ps, 16 by more than 3 ps) and
+by -1.0 to +2.6 ps at FF (636 by more than 1 ps, none by more than 3 ps),
+from the 29 leaves and level nets routed again and their added pins. The
+worst setup and hold figures of the stage moved by +0.38 and 0.00 ps.
+
+The stage's plan report gives, for each group, its leaf or level net, the
+distance, direct or buffer, the net's pins with the spares, and its slew
+and slack on 1.1, and spare_clocks.rpt the clock net and slew of every
+spare flop.
+
+8.3 Own targets
+---------------
+
+=================  =====  ============================================  ====
+Figure             Bound  Derived from                                  E8
+=================  =====  ============================================  ====
+cells_added        717    38 groups of 16 spares and 2 tie cells, and   717
+                          33 group clock buffers
+cells_removed      0      no cell of 1.1 is taken out, fill aside       0
+cells_moved        0      no cell of 1.1 moves                          0
+cells_resized      0      no cell of 1.1 changes its type               0
+nets_rerouted      229    76 tie nets, 33 group clock nets, 29 leaves   185
+                          and level nets that lose their wires, and 91
+                          nets beside the spares (FLW-0413)
+=================  =====  ============================================  ====
+
+A comparison of the 1.1 and E8 final DEFs, net by net, shows 109 new nets
+(76 tie and 33 group clock nets), 29 nets with new connections (the 5
+leaves and 24 level nets) and 47 nets with other wires only, 2 of them
+the gated clock nets that R15 moved too. The [frozen] table excepts the
+spare flops (added registers and tree sinks) and the group clock buffers
+(added tree cells). The [[allow]] entry for undriven spare clock pins and
+the three constrained rows of signoff/pending were taken out.
+
+8.4 Sign-off of E8
+------------------
+
+E8's database was installed in the development build as the spare stage's
+result, and ``make spares-views-update`` and ``make spares-signoff`` then
+ran on it. The sign-off command gave SIGNOFF PASS, 30 checks passed
+(antenna, levels, faults and record not applicable), constrained 19 of 19
+items, frozen 8 of 8 and goals 9 of 9. Every own script passed: the
+floorplan and scan check (717 spares tied, open and clocked as planned),
+the lane skew, clock tree and clock slew checks, utilization, the scan
+shift simulation (16 chains, the 76 spare flops on none), the four-state
+check, the views check (every judged figure within 5.69 ps) and both GDS
+layer comparisons. The committed views under views/release_1_2 and the
+1.2 rows of runs/signoff.csv are E8's, and runs/e8_lane_skew_1_2.txt holds
+its per-lane table.
+
+===============================  ====================  ====================
+Figure                           1.1 (R15)             1.2, second version
+                                                       (E8)
+===============================  ====================  ====================
+Setup, func, SS                  +9.162 ps             +9.161 ps
+Hold, FF                         +5.033 ps             +5.032 ps
+Lanes, SS                        +34.8 / -35.6 ps      +34.8 / -35.6 ps
+Lanes, FF                        +17.5 / -25.6 ps      +17.5 / -25.6 ps
+core_clk tree, SS, latest and    311.9 ps, 48.3 ps     312.0 ps, 48.3 ps
+skew (spare flops counted)
+core_clk tree, FF                211.8 ps, 34.3 ps     211.8 ps, 34.2 ps
+rx_fclk trees, SS                121.6 to 143.9 ps     unchanged
+Clock slew at register clock     56.23 ps              56.23 ps
+pins, TT (sign-off)
+Clock slew at every tree pin     59.84 ps              59.84 ps
+below the muxes, TT (own check)
+Spare flop clock slew, SS        (clock pins open in   at most 47.0 ps
+                                 R15's 1.2)
+Spare flop clock power, TT       none                  56.6 uW in the 76
+                                                       flops, 52.4 uW in
+                                                       the 33 buffers
+Power, TT                        89.691 mW             89.936 mW
+                                 (estimate)            (estimate)
+Cell area                        11,205.7 um2          11,294.3 um2
+Routed cells                     72,290                73,007
+DRC markers not judged           78,637                79,047
+===============================  ====================  ====================
+
+The spare clock power is report_power at TT with the SDC's clocks, for
+the spare flops and the group buffers as instances, the buffers with
+their output nets; the power figures rest on the SRAM's typical-only view
+and are estimates. The 33 group buffers and the clocked flops add 0.245
+mW to 1.1's total (0.238 mW over R15's 1.2).
+
+8.5 Release run
+---------------
+
+A release run of the stage of E6 (R16, a fresh clone of commit 09544a0)
+was started and stopped by hand during the 1.0 views, once E6's clock
+tree check had failed. No release run of the second version (commit
+10115fe) has been made: ``make signoff`` in one go from a fresh clone and
+``signoff run --release`` on the three configurations are still to run,
+so the second version is not yet released.
+
+9. Not run
 ==========
 
 The following were not run or not checked.
@@ -324,8 +518,16 @@ The following were not run or not checked.
 * No metal-only fix was made with the spares, so the flow of such a fix
   (cut a tie, connect a spare, route) is described in the Integration
   Notes but not tried.
-* The constrained check's three items on the spare flops stand in
-  signoff/pending, and the floorplan and scan check stands in for them.
+* The release run of the second version (section 8.5).
+* The leaves and level nets that took spare clock pins were routed again
+  whole, which moved 3,804 registers by up to 3.1 ps at SS and 2.6 ps at
+  FF. Keeping their old wires and adding only the new branch was not
+  tried.
+* Placing the group clock buffer beside the flops, or giving the longer
+  group wires an upper layer, was not tried.
+* No fix was made with a clocked spare flop, and moving a spare flop's
+  clock to a gated or rx_fclk leaf is described in the Integration Notes
+  but not tried.
 * The decap cells taken out were not put back as decap of the same
   size. The refill places filler and decap cells from the flow's list in
   the gaps.

@@ -12,12 +12,12 @@ cycle on four outbound lanes. It is one flat ASAP7 block, `solan_rpb`, at
 1.0 GHz core_clk, with eight fakeram7_256x256 macros and about 55,000
 standard cells.
 
-![Routed layout of release 1.2, run R15, spare groups marked](runs/solan_rpb_1_2_routed.png)
+![Routed layout of release 1.2, second version, run E8, spare groups marked](runs/solan_rpb_1_2_routed.png)
 
-The picture is the routed layout of release 1.2 from run R15, without the
-power mesh and fill. The macro row runs along the north edge in four
-pairs, and the lane pins along the south edge. Each cross marks one of
-the 38 spare cell groups.
+The picture is the routed layout of release 1.2, second version, from the
+development run E8, without the power mesh and fill. The macro row runs
+along the north edge in four pairs, and the lane pins along the south
+edge. Each cross marks one of the 38 spare cell groups.
 
 ## Releases
 
@@ -28,7 +28,8 @@ Three releases are made, each with its own sign-off configuration, and
 |---|---|---|---|---|---|
 | 1.0 | f47d25f | first release | signoff/solan_rpb.toml | R11, R13, R14, R15 | SIGNOFF PASS, and with --release |
 | 1.1 | ae2718f | odd parity of the stored word, as a functional ECO on the 1.0 layout | signoff/solan_rpb_odd_parity.toml | R13, R14, R15 | SIGNOFF PASS, and with --release |
-| 1.2 | 1562af3 | 38 groups of spare cells on the 1.1 layout, for metal-only fixes | signoff/solan_rpb_spares.toml | R15 | SIGNOFF OPEN: constrained, on the 76 spare flops (tool rows in signoff/pending); --release fails on the same item |
+| 1.2, first version | 1562af3 | 38 groups of spare cells on the 1.1 layout, for metal-only fixes | signoff/solan_rpb_spares.toml | R15 | SIGNOFF OPEN: constrained, on the 76 spare flops, whose clock pins were open; --release fails on the same item. Superseded |
+| 1.2, second version | 10115fe | the same spares, with the spare flops clocked on the core_clk tree | signoff/solan_rpb_spares.toml | E8 (development build) | SIGNOFF PASS (30 passed) with every own script in E8; the release run (`make signoff` from a fresh clone) and `signoff run --release` are not yet made: open |
 
 Release 1.1 stores odd parity in each word (bit 240+j is the odd parity
 of data[15j+14:15j]), so an all-zero word fails the cores' parity check.
@@ -37,24 +38,35 @@ the complementary gate, and the 192 nets of those gates were routed
 again. Release 1.2 adds 608 spare cells and 76 tie cells (0.95% of the
 routed cells) in 38 groups on fill sites of the 1.1 layout, so that a
 fix found late can be made in metal and vias alone. Its function, ports
-and timing are those of 1.1. Every spare input is tied low, every output
-is open, and the spare flops' clock pins are tied low, off the clock
-trees and scan chains. The spare map, views/release_1_2/solan_rpb_spares.txt,
-lists every spare with its place, and the Integration Notes, section
-11.3, say how to use it. Section 11.1 there gives the layers that each
+and timing are those of 1.1. Every spare input is tied low and every
+output is open, except for the spare flops' clocks. In the second
+version each spare flop is clocked on the core_clk tree at the depth of
+every other register: the flops of 5 groups on a free-running leaf beside
+one of its registers, and those of the other 33 groups behind a group
+clock buffer (BUFx4f) that hangs on a level net of the tree as one more
+free buffer (Design Specification, section 15.4), so 717 cells in all.
+The spare flops are on no scan chain. In the first version (1562af3) the
+spare flops' clock pins were meant to be tied low and were in fact open,
+which its records stated wrongly (Release 1.2 Spare Cell Record, section
+8.1). The spare map, views/release_1_2/solan_rpb_spares.txt, lists every
+spare with its place, orientation, tie net and clock net, and the
+Integration Notes, section 11.3, say how to use it. Section 11.1 there gives the layers that each
 release changed: 1.1 changed layers below M1 as well as metal, and so
 does 1.2, since it adds cells.
 
 The 1.0 and 1.1 RTL, bench, flow stages and configurations are unchanged
-at commit 1562af3. `make signoff` rebuilds the 1.0 database and signs it
+at commits 1562af3 and 10115fe. `make signoff` rebuilds the 1.0 database and signs it
 off, applies the 1.1 ECO stage to it and signs that off, then applies the
 spare stage to the 1.1 database and signs the result off as 1.2. After
 f47d25f the 1.0 abstract's cover was extended over the whole outline
-(review finding V1, commit 5817df4). The commits after 1562af3 change
-only records and documents.
+(review finding V1, commit 5817df4). The second version of 1.2 changes
+the spare stage and its settings, the 1.2 configuration and views, the
+floorplan and scan check and the spare map, and adds the clock slew check
+to the target checks of every release.
 
 The figures below come from run R15, `make signoff` in one go in a fresh
-clone of commit 1562af3 with an empty build folder, on 8 threads (2 h 57
+clone of commit 1562af3 (the first version of 1.2) with an empty build
+folder, on 8 threads (2 h 57
 min, exit 0). It rebuilt and signed off 1.0, applied the 1.1 ECO and
 signed off 1.1, applied the spare stage and signed off 1.2, with every own
 script passed on each. Its 1.0 and 1.1 databases equal those of R14, and
@@ -62,9 +74,39 @@ its 1.2 database equals that of the development run E3, byte for byte.
 `signoff run --release` then gave SIGNOFF PASS for 1.0 (30 checks passed,
 2,153 s) and 1.1 (31 passed, 2,002 s), and for 1.2 SIGNOFF FAIL with 30
 checks passed (2,033 s), since the release bars allow nothing open and
-the constrained check's items on the spare flops stand in signoff/pending.
+the constrained check's items on the spare flops then stood in signoff/pending.
 The runs are described in the Solan-RPB Release 1.2 Spare Cell Record,
 section 6.
+
+### Release 1.2, second version (open: release run not made)
+
+The second version clocks the spare flops on the core_clk tree, so that
+the constrained check, which failed 1.2 in R15, can pass. Its figures come
+from the development run E8: the spare stage of commit 10115fe applied
+to the development build's 1.1 database (byte-identical to R15's), then
+`make spares-signoff`, which ran the sign-off command and every own
+script on it. `make signoff` in one go from a fresh clone, and `signoff
+run --release` on the three configurations, have not been run for this
+version, so it is not yet released. Release 1.2 figures that rest on the
+SRAM's typical-only view are estimates.
+
+| Figure | Release 1.1 (R15 and its database) | Release 1.2, second version, E8 | Check |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (constrained 19 of 19) | sign-off |
+| Setup, func, SS | +9.162 ps (registers +13.88) | +9.161 ps | sign-off |
+| Hold, FF | +5.033 ps | +5.032 ps | sign-off |
+| core_clk tree, SS (spare flops counted as sinks) | latest 311.9 ps, skew 48.3 ps | latest 312.0 ps, skew 48.3 ps | clock trees |
+| core_clk tree, FF (spare flops counted as sinks) | latest 211.8 ps, skew 34.3 ps | latest 211.8 ps, skew 34.2 ps | clock trees |
+| Spare flop clock arrival, SS | (clock pins open in R15) | 267.1 to 302.8 ps | stage and clock trees |
+| Lanes, SS and FF | +34.8 / -35.6 ps, +17.5 / -25.6 ps | +34.8 / -35.6 ps, +17.5 / -25.6 ps | lane skew |
+| rx_fclk trees | 121.6 to 143.9 ps, skew 3.5 to 12.3 ps at SS | unchanged | clock trees |
+| Clock slew, TT, every tree pin below the muxes | 59.84 ps (registers 56.23) | 59.84 ps (registers 56.23), spare flops at most 47.0 ps at SS | clock slew, sign-off |
+| Spare flops' clock power, TT | none | 56.6 uW in the 76 flops and 52.4 uW in the 33 group buffers (report_power, estimate) | own report |
+| Power, TT | 89.691 mW | 89.936 mW (estimate) | sign-off |
+| Cells added, nets rerouted | (684, 125 in R15's 1.2) | 717 of 717, 185 of 229 | sign-off goals |
+
+The 1.2 of R15 was SIGNOFF OPEN on constrained alone; E8 passed every
+check, so the three solan_rpb-spares rows are gone from signoff/pending.
 
 The RTL is frozen at commit f09845f, which set the elastic-buffer depth to
 7. Synthesis gives 55,190 logic cells (58,708 with buffers and ties),
@@ -89,11 +131,11 @@ is an estimate.
 | Read latency | at most 11 cycles | 8 cycles | sign-off bench, test=latency | met |
 | Read throughput | at least 780 words per 1,000 cycles | 996 | sign-off bench, test=workload | met |
 | Odd parity | every word read holds odd parity in each 16-bit group | 12 of 12 bench runs, no word with an even group | sign-off bench (patched) | met |
-| Spare cells | about 1% of routed cells, every logic cell within about 30 um of a group | 684 cells (0.95%), 84.8 um2, farthest logic cell 30.4 um, 7.5 uW of leakage at SS | spare stage, floorplan and scan check | met |
-| Spare edit | no cell of 1.1 removed, moved or resized; neighbouring nets counted and bounded | 684 added, 0, 0, 0; 125 nets rerouted against 167 (49 nets of 1.1 moved by the router) | sign-off goals, frozen | met |
-| 1.2 against 1.1 | setup, hold, lane and tree figures within 1 ps | within 0.1 ps | sign-off, lane skew, clock trees | met |
+| Spare cells | about 1% of routed cells, every logic cell within about 30 um of a group | R15: 684 cells (0.95%), 84.8 um2, farthest logic cell 30.4 um, 7.5 uW of leakage at SS; E8 (second version): 717 cells with the 33 group clock buffers, 88.6 um2, 30.4 um | spare stage, floorplan and scan check | met in R15 and E8 |
+| Spare edit | no cell of 1.1 removed, moved or resized; neighbouring nets counted and bounded | R15: 684 added, 0, 0, 0; 125 nets rerouted against 167; E8: 717, 0, 0, 0; 185 against 229 (47 nets of 1.1 moved besides the 29 tree nets that took clock pins) | sign-off goals, frozen | met in R15 and E8 |
+| 1.2 against 1.1 | setup, hold, lane and tree figures within 1 ps | R15: within 0.1 ps; E8: within 0.1 ps at sign-off (the stage's own setup figure +0.38 ps) | sign-off, lane skew, clock trees | met in R15 and E8 |
 | Equivalence | layout against the patched RTL of 1.1 | 6 of 6 items passed, with scan_en and test_mode low | sign-off | met |
-| Constrained | check_setup clean | 76 spare flops reported unclocked, since their clock pins are tied low by plan | sign-off | open, tool rows in signoff/pending; the floorplan and scan check stands in |
+| Constrained | check_setup clean | R15: 76 spare flops reported unclocked (their clock pins were open); E8: 19 of 19 items passed | sign-off | failed in R15; met in E8, release run open |
 | Cells | about 52,000 | 55,190 logic cells at synthesis (depth 7); 72,974 routed with scan, trees, repair, ECO and spares | sign-off | 6% above at synthesis |
 | SLVT share | at most 35% of cells | 18.8% | utilization_vt | met |
 | Outline | 2:1, long edge south, die_area_um2 goal | 358.56 x 179.28 um die | sign-off goals | met |
@@ -112,16 +154,15 @@ Releases 1.0 and 1.1 gave in R15 the figures of R14, which the Solan-RPB
 Release 1.1 ECO Record lists in section 6.2. Release 1.2 moved no timing,
 clock or lane figure of 1.1 by more than 0.1 ps.
 
-One item is open. The sign-off command's constrained check requires
-check_setup to be clean, and check_setup reports the 76 spare flops as
-unclocked registers, since their clock pins are tied low as the spare
-plan requires. Case analysis does not change that and no entry of the
-configuration can list them, so the check's three items on the spare
-flops stand in signoff/pending as tool rows, and the project's floorplan
-and scan check stands in: it accepts an unclocked register only on a
-spare flop that is tied within its group, has its output open, is locked
-and kept, and lies outside every bank halo. Two questions stay open with
-the block owner. The forwarded clocks' 1 ps of uncertainty, which the
+Open: the release run of the second version of 1.2 (`make signoff` from a
+fresh clone, then `signoff run --release` on all three configurations)
+has not been made; the first version (R15) failed the release bars on
+the constrained check, which the second version passes in E8. The own
+clock slew check judges tree pins at TT, where the limit is set; at SS
+the trees of 1.1 and 1.2 exceed 60 ps at 109 pins (worst 69.6 ps), and in
+shift mode at TT scan_clk's entry before the clock mux reaches 64.25 ps,
+in every release; both are reported, not judged (Own Checks Record,
+section 4). Two questions stay open with the block owner. The forwarded clocks' 1 ps of uncertainty, which the
 locked limits give for design review R9's reason where the requirements
 set 30 and 8 ps for every clock, stands in signoff/pending
 (limits_tx_fclk_uncertainty). The cores' schedule of design review R2 is
