@@ -30,7 +30,8 @@ runs gave SIGNOFF PASS for 1.0 and 1.1. The first version of release 1.2
 sign-off command's constrained check alone, which reported the 76 spare
 flops as unclocked registers: their clock pins were open. The second
 version clocks them on the core_clk tree (section 11.3); it passed every
-check and own script in the development run E8, and its views under
+check and own script in the development run E8, and the release bars on
+E8's database, and its views under
 views/release_1_2 are E8's, but its release run has not been made, so it
 is not yet released. Each item that is still open stands in the sign-off
 pending list with its figure.

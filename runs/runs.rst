@@ -324,7 +324,7 @@ area is the cell area without macros.
 
    * - E8
      - 10115fe
-     - as E7 with 3 ps of headroom: 5 groups direct, 33 buffered on 24 level nets (963 s); make spares-signoff: SIGNOFF PASS (30 passed, constrained 19 of 19, 185 nets rerouted against 229), every own script passed, spare flops 267.1 to 302.8 ps at SS inside the registers' spread; the development result of the second version, whose release run is not yet made
+     - as E7 with 3 ps of headroom: 5 groups direct, 33 buffered on 24 level nets (963 s); make spares-signoff: SIGNOFF PASS (30 passed, constrained 19 of 19, 185 nets rerouted against 229), every own script passed, spare flops 267.1 to 302.8 ps at SS inside the registers' spread; then signoff --release on its database: SIGNOFF PASS (31 passed, 1,722 s); the development result of the second version, whose release run is not yet made
      - +9.2 (SS, func)
      - 0
      - +5.0 (FF)

@@ -501,8 +501,10 @@ mW to 1.1's total (0.238 mW over R15's 1.2).
 
 A release run of the stage of E6 (R16, a fresh clone of commit 09544a0)
 was started and stopped by hand during the 1.0 views, once E6's clock
-tree check had failed. No release run of the second version (commit
-10115fe) has been made: ``make signoff`` in one go from a fresh clone and
+tree check had failed. ``signoff run --release`` on E8's database, in the
+development build with E8's views, gave SIGNOFF PASS with 31 checks
+passed (record 20 of 20) in 1,722 s on 6 threads. No release run of the
+second version (commit 10115fe) has been made: ``make signoff`` in one go from a fresh clone and
 ``signoff run --release`` on the three configurations are still to run,
 so the second version is not yet released.
 

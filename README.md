@@ -29,7 +29,7 @@ Three releases are made, each with its own sign-off configuration, and
 | 1.0 | f47d25f | first release | signoff/solan_rpb.toml | R11, R13, R14, R15 | SIGNOFF PASS, and with --release |
 | 1.1 | ae2718f | odd parity of the stored word, as a functional ECO on the 1.0 layout | signoff/solan_rpb_odd_parity.toml | R13, R14, R15 | SIGNOFF PASS, and with --release |
 | 1.2, first version | 1562af3 | 38 groups of spare cells on the 1.1 layout, for metal-only fixes | signoff/solan_rpb_spares.toml | R15 | SIGNOFF OPEN: constrained, on the 76 spare flops, whose clock pins were open; --release fails on the same item. Superseded |
-| 1.2, second version | 10115fe | the same spares, with the spare flops clocked on the core_clk tree | signoff/solan_rpb_spares.toml | E8 (development build) | SIGNOFF PASS (30 passed) with every own script in E8; the release run (`make signoff` from a fresh clone) and `signoff run --release` are not yet made: open |
+| 1.2, second version | 10115fe | the same spares, with the spare flops clocked on the core_clk tree | signoff/solan_rpb_spares.toml | E8 (development build) | SIGNOFF PASS (30 passed) with every own script in E8, and `signoff run --release` on E8's database SIGNOFF PASS (31 passed); the release run (`make signoff` in one go from a fresh clone, then --release on all three) is not yet made: open |
 
 Release 1.1 stores odd parity in each word (bit 240+j is the odd parity
 of data[15j+14:15j]), so an all-zero word fails the cores' parity check.
@@ -85,9 +85,11 @@ the constrained check, which failed 1.2 in R15, can pass. Its figures come
 from the development run E8: the spare stage of commit 10115fe applied
 to the development build's 1.1 database (byte-identical to R15's), then
 `make spares-signoff`, which ran the sign-off command and every own
-script on it. `make signoff` in one go from a fresh clone, and `signoff
-run --release` on the three configurations, have not been run for this
-version, so it is not yet released. Release 1.2 figures that rest on the
+script on it. `signoff run --release` on E8's database, in the
+development build, then gave SIGNOFF PASS with 31 checks passed (1,722
+s). `make signoff` in one go from a fresh clone, and `signoff run
+--release` on the three configurations after it, have not been run for
+this version, so it is not yet released. Release 1.2 figures that rest on the
 SRAM's typical-only view are estimates.
 
 | Figure | Release 1.1 (R15 and its database) | Release 1.2, second version, E8 | Check |
@@ -170,7 +172,7 @@ put to the block owner in the Integration Notes.
 
 The project's own checks (runs/, Solan-RPB Own Checks Record) cover the
 targets that the sign-off command does not measure: the per-lane skew
-table, the clock trees, utilization and the SLVT share, a scan shift
+table, the clock trees, the clock slew at every tree pin (judged at TT), utilization and the SLVT share, a scan shift
 simulation through all 16 chains, a four-state check of the reset, and
 for release 1.2 the floorplan and scan check with its spare cell rules.
 The per-lane skew table of release 1.2, every bit at SS and FF, is
@@ -239,6 +241,7 @@ build/, which may be a link to a cache folder. The project's own test
 inputs are in tests/cases/, one folder a test (tests/README.md).
 
 A CI run of `.ci/run` from a clean clone, with an empty environment apart
-from PATH, passed in 18 min 50 s on commit 1562af3 while run R15 shared
-the machine. The same took 20 min 1 s on commit ae2718f beside run R13,
+from PATH, passed in 16 min 30 s on commit 10115fe while a `signoff run
+--release` shared the machine, and in 18 min 50 s on commit 1562af3
+while run R15 did. The same took 20 min 1 s on commit ae2718f beside run R13,
 and 18 min 50 s on commit 363d95d beside run R14.
