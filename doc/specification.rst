@@ -721,7 +721,7 @@ only if it is the plan's cell for the function in its name, lies outside
 every bank halo and is locked and kept, with every input tied within its
 group and its outputs open, except for the clock: a spare flop's clock pin
 must be on a free-running core_clk leaf or on its group's clock buffer,
-whose input must be on such a leaf and whose output must drive only the
+whose input must be on a core_clk level net and whose output must drive only the
 group's flops. The scan shift test leaves spare flops out by name and
 fails if one is on a chain.
 
