@@ -276,10 +276,12 @@ The findings, their fixes and the runs that cover them are listed below.
        headroom in slew, load and slack (Solan-RPB Design Specification,
        section 15.4). The floorplan and scan check judges clock pins and
        accepts a spare flop only on such a leaf or its group's buffer.
-     - make spares-signoff on development run E8, the clock tree and
-       clock slew checks, and six failing trials of the floorplan and scan
-       check (Solan-RPB Own Checks Record, section 3.1)
-     - E8: SIGNOFF PASS with constrained 19 of 19, and with --release
-       (31 passed); every own script passed, spare flops 267.1 to 302.8
-       ps at SS inside the registers' spread; each trial failed. The
-       release run of this version is not yet made
+     - make spares-signoff on development run E8, the release run R17
+       (make signoff from a fresh clone, then signoff --release on all
+       three configurations), the clock tree and clock slew checks, and
+       six failing trials of the floorplan and scan check (Solan-RPB Own
+       Checks Record, section 3.1)
+     - R17: SIGNOFF PASS with constrained 19 of 19, and with --release
+       (31 passed, 2,545 s); every own script passed; its 1.2 database equals
+       E8's, whose spare flops arrive at 267.1 to 302.8 ps at SS inside
+       the registers' spread; each trial failed

@@ -23,18 +23,17 @@ Three releases are made. Release 1.1 differs from release 1.0 only in
 the parity of the stored word, and was made as a functional ECO on the
 1.0 layout. Release 1.2 adds spare cells to the 1.1 layout, so that later
 fixes can be metal-only (section 11). The figures in these notes are
-those of run R15, ``make signoff`` in one go from a fresh clone, which
+those of run R17, ``make signoff`` in one go from a fresh clone, which
 rebuilt and signed off all three releases (section 2.3). Its --release
-runs gave SIGNOFF PASS for 1.0 and 1.1. The first version of release 1.2
-(commit 1562af3) gave SIGNOFF OPEN and failed the release bars on the
-sign-off command's constrained check alone, which reported the 76 spare
-flops as unclocked registers: their clock pins were open. The second
-version clocks them on the core_clk tree (section 11.3); it passed every
-check and own script in the development run E8, and the release bars on
-E8's database, and its views under
-views/release_1_2 are E8's, but its release run has not been made, so it
-is not yet released. Each item that is still open stands in the sign-off
-pending list with its figure.
+runs gave SIGNOFF PASS for 1.0, 1.1 and 1.2. The first version of
+release 1.2 (commit 1562af3, run R15) gave SIGNOFF OPEN and failed the
+release bars on the sign-off command's constrained check alone, which
+reported the 76 spare flops as unclocked registers: their clock pins were
+open. The second version (commit 10115fe) clocks them on the core_clk
+tree (section 11.3) and is the release 1.2 that is handed off; its views
+under views/release_1_2 come from the development run E8, whose database
+R17 rebuilt byte for byte. Each item that is still open stands in the
+sign-off pending list with its figure.
 
 2. Hand-off views
 =================
@@ -80,8 +79,9 @@ and its skew table is runs/r13_lane_skew_1_1.txt. The views of release
 1.2 are built into build/views_spares by ``make spares-views`` from the
 1.2 database, with the spare map beside them. Its LEF, Liberty models,
 pin file and spare map are committed under views/release_1_2, from run E8
-for the second version, and its skew table is runs/e8_lane_skew_1_2.txt
-(runs/r15_lane_skew_1_2.txt for the first version). The sign-off command holds each
+for the second version (equal to those that R17 rebuilt), and its skew
+table is runs/r17_lane_skew_1_2.txt (runs/r15_lane_skew_1_2.txt for the
+first version). The sign-off command holds each
 release's committed views equal to the rebuilt ones in its own
 configuration.
 
@@ -136,32 +136,29 @@ lane at SS and FF, are kept with the run records.
 -------------------
 
 The figures of release 1.2 are given below. All of them come from run
-R15 and were measured on its 1.2 database, the first version, by the
-sign-off command or by the project's own checks. The second version
-(development run E8) differs from them by at most 0.1 ps in any timing,
-clock or lane figure; it adds 33 group clock buffers (717 spare cells in
-all) and puts the power at TT at 89.9 mW (Solan-RPB Release 1.2 Spare Cell
-Record, section 8.4). Releases 1.0 and 1.1 gave the same figures in
-R15 as in runs R13 and R14, and release 1.2 differs from 1.1 by at most
-0.1 ps in any timing, clock or lane figure (Solan-RPB Release 1.2 Spare
-Cell Record, section 6). The figures that rest on the SRAM's typical-only
+R17 and were measured on its 1.2 database, the second version, by the
+sign-off command or by the project's own checks. Releases 1.0 and 1.1
+gave the same figures in R17 as in runs R13 to R15, and release 1.2
+differs from 1.1 by at most 0.1 ps in any worst slack, clock or lane
+figure, and by +0.37 ps in the worst register-to-register setup
+(Solan-RPB Release 1.2 Spare Cell Record, section 8). The figures that rest on the SRAM's typical-only
 view are estimates.
 
 ================================  ==============================================  ============
-Item                              Run R15, release 1.2                            Check
+Item                              Run R17, release 1.2                            Check
 ================================  ==============================================  ============
 Setup, func                       +9.2 ps at SS (out0_data[10]), registers        sign-off
-                                  +13.8 ps, met at TT and FF
+                                  +14.3 ps, met at TT and FF
 Hold, func and shift              +5.0 ps at FF, met at SS and TT                 sign-off
 Inbound lanes                     setup and hold met on every inbound bit         sign-off
 Lane 0 offsets                    SS +34.8 / -31.5 ps, FF +17.3 / -20.1 ps        lane skew
 Lane 1 offsets                    SS +30.7 / -35.6 ps, FF +13.7 / -22.6 ps        lane skew
 Lane 2 offsets                    SS +34.8 / -30.8 ps, FF +17.5 / -19.9 ps        lane skew
-Lane 3 offsets                    SS +27.7 / -33.4 ps, FF +9.6 / -25.6 ps         lane skew
-core_clk registers, SS            mean 290.0 ps, latest sink 311.9 ps,            clock trees
-                                  skew 48.2 ps
-core_clk registers, FF            mean 196.4 ps, latest sink 211.8 ps,            clock trees
-                                  skew 34.3 ps
+Lane 3 offsets                    SS +27.7 / -33.4 ps, FF +9.5 / -25.6 ps         lane skew
+core_clk registers, SS            mean 290.2 ps, latest sink 312.0 ps,            clock trees
+                                  skew 48.3 ps, the 76 spare flops counted
+core_clk registers, FF            mean 196.5 ps, latest sink 211.8 ps,            clock trees
+                                  skew 34.2 ps, the 76 spare flops counted
 rx_fclk trees, SS                 latest sink 121.6 to 143.9 ps, capture flop     clock trees
                                   skew 3.5 to 12.3 ps
 Scan chains 0 to 3                776 flops each, not inverted                    chain report
@@ -169,14 +166,15 @@ Scan chains 4 and 10              1,104 flops each, not inverted                
 Scan chains 5 to 9 and 11 to 15   1,105 flops each, inverted                      chain report
 Scan shift                        every chain of the routed netlist passed,       scan shift
                                   76 spare flops on none
-Spare cells                       684 in 38 groups, every logic cell within       spare stage
-                                  30.4 um of a group
+Spare cells                       717 in 38 groups (33 of them group clock        spare stage
+                                  buffers), every logic cell within 30.4 um
+                                  of a group
 Slew and capacitance              met at every corner, worst slew 312.3 ps        sign-off
                                   against 320 ps at SS
 Clock slew                        56.2 ps at TT against 60 ps                     sign-off
-Static IR drop                    1.68% (11.7 mV) on VDD and 1.80%                sign-off
+Static IR drop                    1.68% (11.8 mV) on VDD and 1.80%                sign-off
                                   (12.6 mV) on VSS at TT, estimate
-Power                             89.7 mW at TT, 62.9 mW of it in the macros,     sign-off
+Power                             89.9 mW at TT, 62.9 mW of it in the macros,     sign-off
                                   estimate
 ================================  ==============================================  ============
 
@@ -509,17 +507,18 @@ Release   Commit    Change
                     later fixes can be metal-only. Function, ports, pins,
                     abstract and timing are those of 1.1. Superseded: the
                     spare flops' clock pins were open
-1.2       10115fe   second version, not yet released: the spare flops are
-                    clocked on the core_clk tree, 33 group clock buffers
-                    added. Function, ports, pins and abstract are those of
-                    1.1, and timing is within 0.1 ps of 1.1 (run E8)
+1.2       10115fe   second version, released (run R17): the spare flops
+                    are clocked on the core_clk tree, 33 group clock
+                    buffers added. Function, ports, pins and abstract are
+                    those of 1.1, and timing is within 0.4 ps of 1.1
 ========  ========  ==========================================================
 
 The layers that each release changed against the release before are
 listed below. They come from a comparison of the flattened GDS files,
 layer by layer (flow/scripts/gds_layers.py, ``make layers-1-1`` and
-``make layers-1-2``, run by ``make signoff``), in run R15; for the second
-version of 1.2, E8's comparison changed the same layers. Pin and label
+``make layers-1-2``, run by ``make signoff``), in run R17, whose
+comparisons changed the same layers as those of R15 (first version of
+1.2) and E8. Pin and label
 layers, which carry text only, are left out. Note that the GDS holds the
 SRAM macros as empty cells, so a change inside a macro would not show.
 
@@ -639,7 +638,7 @@ views/release_1_2. The table below states which views changed and what
 chip integration must read again.
 
 ============  ===========================================  ===============
-View          1.2 (second version, E8) against 1.1          Read again
+View          1.2 (second version, R17) against 1.1         Read again
 ============  ===========================================  ===============
 GDS           717 cells added (684 spares and ties, 33     yes
               group clock buffers), fill around them, the
@@ -654,5 +653,5 @@ SDC           equal                                        no
 Liberty       rebuilt from the 1.2 database                yes
 Pin file      equal                                        no
 Spare map     new, with each spare flop's clock net        yes
-Skew table    equal to 1.1's within 0.1 ps (E8)            no
+Skew table    equal to 1.1's within 0.1 ps (R17)           no
 ============  ===========================================  ===============

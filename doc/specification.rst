@@ -683,7 +683,7 @@ side strip  11.02 x 85.08 um, 2     30 um  1 x 2  11.02 x 42.54 um, 21.98 um
 
 This gives 38 groups (18 in the band, 16 in the channels and 4 in the side
 strips), 684 cells in all, or 0.95% of the 72,290 logic cells, and 717
-with the 33 group clock buffers of section 15.4 (run E8). The spares
+with the 33 group clock buffers of section 15.4 (runs E8 and R17). The spares
 and ties take 84.77 um2, 0.76% of the cell area of release 1.1. Their
 leakage at the SS corner is 7.5 uW by the stage's power report. With the
 groups placed, the farthest logic cell lies 30.37 um from the centre of

@@ -324,7 +324,18 @@ area is the cell area without macros.
 
    * - E8
      - 10115fe
-     - as E7 with 3 ps of headroom: 5 groups direct, 33 buffered on 24 level nets (963 s); make spares-signoff: SIGNOFF PASS (30 passed, constrained 19 of 19, 185 nets rerouted against 229), every own script passed, spare flops 267.1 to 302.8 ps at SS inside the registers' spread; then signoff --release on its database: SIGNOFF PASS (31 passed, 1,722 s); the development result of the second version, whose release run is not yet made
+     - as E7 with 3 ps of headroom: 5 groups direct, 33 buffered on 24 level nets (963 s); make spares-signoff: SIGNOFF PASS (30 passed, constrained 19 of 19, 185 nets rerouted against 229), every own script passed, spare flops 267.1 to 302.8 ps at SS inside the registers' spread; then signoff --release on its database: SIGNOFF PASS (31 passed, 1,722 s); the development result of the second version, rebuilt byte for byte by R17
+     - +9.2 (SS, func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 73,007
+     - 11,294
+
+   * - R17
+     - 250b657 (stages of 10115fe)
+     - make signoff in one go from a fresh clone with an empty build folder: 1.0, 1.1 and 1.2 (second version) SIGNOFF PASS, every own script passed on each, 11,706 s; 1.0 and 1.1 databases equal R15's, 1.2 equal E8's; then signoff --release: 1.0 SIGNOFF PASS (30 passed, 2,408 s), 1.1 SIGNOFF PASS (31 passed, 2,265 s), 1.2 SIGNOFF PASS (31 passed, 2,545 s); the release run of the second version of 1.2
      - +9.2 (SS, func)
      - 0
      - +5.0 (FF)
@@ -343,4 +354,4 @@ clock tree trials on the R1 placement are in the routing record, the
 trials of the own checks in the Solan-RPB Own Checks Record, and the
 hand-off views in the Solan-RPB Hand-off Views Record. Runs E1, R13 and R14
 are described in the Solan-RPB Release 1.1 ECO Record, and runs E2 to E8,
-R15 and R16 in the Solan-RPB Release 1.2 Spare Cell Record.
+R15, R16 and R17 in the Solan-RPB Release 1.2 Spare Cell Record.

@@ -459,8 +459,8 @@ the lane skew, clock tree and clock slew checks, utilization, the scan
 shift simulation (16 chains, the 76 spare flops on none), the four-state
 check, the views check (every judged figure within 5.69 ps) and both GDS
 layer comparisons. The committed views under views/release_1_2 and the
-1.2 rows of runs/signoff.csv are E8's, and runs/e8_lane_skew_1_2.txt holds
-its per-lane table.
+1.2 rows of runs/signoff.csv are E8's, and runs/r17_lane_skew_1_2.txt holds
+its per-lane table, as rebuilt by the release run R17 (section 8.5).
 
 ===============================  ====================  ====================
 Figure                           1.1 (R15)             1.2, second version
@@ -503,10 +503,43 @@ A release run of the stage of E6 (R16, a fresh clone of commit 09544a0)
 was started and stopped by hand during the 1.0 views, once E6's clock
 tree check had failed. ``signoff run --release`` on E8's database, in the
 development build with E8's views, gave SIGNOFF PASS with 31 checks
-passed (record 20 of 20) in 1,722 s on 6 threads. No release run of the
-second version (commit 10115fe) has been made: ``make signoff`` in one go from a fresh clone and
-``signoff run --release`` on the three configurations are still to run,
-so the second version is not yet released.
+passed (record 20 of 20) in 1,722 s on 6 threads.
+
+Run R17 is the release run of the second version: ``make signoff`` in one
+go in a fresh clone of commit 250b657 with an empty build folder, on 8
+threads. Commit 250b657 holds the flow, stages, configurations and views
+of commit 10115fe; the commits between them changed documents only. It
+ended with exit 0 after 11,706 s. It rebuilt and signed off 1.0 (SIGNOFF
+PASS, 29 passed), applied the 1.1 ECO and signed off 1.1 (30 passed),
+applied the spare stage and signed off 1.2 (30 passed, constrained 19 of
+19, frozen 8 of 8, goals 9 of 9), and every own script passed on each.
+Its 1.0 and 1.1 databases equal R15's and its 1.2 database equals E8's,
+byte for byte (the 1.2 SPEF differs from E8's in its date line alone),
+so the figures of sections 8.3 and 8.4 are R17's too. The lane skew,
+clock tree and clock slew reports of R17's 1.2 were read and give E8's
+figures; runs/r17_lane_skew_1_2.txt holds R17's per-lane table, which
+equals E8's, and runs/signoff.csv was left unchanged by its record runs.
+
+``signoff run --release`` was started on each configuration as soon as
+``make signoff`` had signed it off, on 5 threads beside the rest of the
+run, each with its own output folder. runs/r17_release_1_2.txt holds
+the output of the 1.2 run and R17's clock tree summary at SS for 1.2.
+
+=================  ========================================  =========
+Configuration      Result                                    Time
+=================  ========================================  =========
+1.0                SIGNOFF PASS, 30 passed                   2,408 s
+1.1                SIGNOFF PASS, 31 passed                   2,265 s
+1.2 (second)       SIGNOFF PASS, 31 passed, record 20 of 20  2,545 s
+=================  ========================================  =========
+
+Against R15's first version, the constrained check passes (19 of 19
+items, against 76 unclocked spare flops), the release bars pass, the
+spare stage adds 717 cells (684 in R15) and reroutes 185 nets (125), and
+the power at TT is 89.936 mW (89.698 mW, estimates), with setup, hold,
+lane and tree figures within 0.1 ps of R15's 1.2, except the worst
+register-to-register setup at SS, +14.26 ps against +13.84 ps (1.1:
++13.88 ps).
 
 9. Not run
 ==========
@@ -520,7 +553,6 @@ The following were not run or not checked.
 * No metal-only fix was made with the spares, so the flow of such a fix
   (cut a tie, connect a spare, route) is described in the Integration
   Notes but not tried.
-* The release run of the second version (section 8.5).
 * The leaves and level nets that took spare clock pins were routed again
   whole, which moved 3,804 registers by up to 3.1 ps at SS and 2.6 ps at
   FF. Keeping their old wires and adding only the new branch was not
