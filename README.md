@@ -242,7 +242,8 @@ build/, which may be a link to a cache folder. The project's own test
 inputs are in tests/cases/, one folder a test (tests/README.md).
 
 A CI run of `.ci/run` from a clean clone, with an empty environment apart
-from PATH, passed in 16 min 30 s on commit 10115fe while a `signoff run
+from PATH, passed in 17 min 59 s on commit d4d11a5 with the machine
+otherwise idle, in 16 min 30 s on commit 10115fe while a `signoff run
 --release` shared the machine, and in 18 min 50 s on commit 1562af3
 while run R15 did. The same took 20 min 1 s on commit ae2718f beside run R13,
 and 18 min 50 s on commit 363d95d beside run R14.
