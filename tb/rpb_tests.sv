@@ -1434,6 +1434,7 @@ module rpb_tests (
       note($sformatf("%0d conflict-free requests measured", block_model.latency_count));
     end
     note($sformatf("%0d words checked, %0d error answers", block_model.checked_words, block_model.error_words));
+    note($sformatf("%0d words held to odd parity, %0d with an even group", block_model.parity_words, block_model.parity_misses));
     if (block_model.failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures in run %s", block_model.failures, test_name);
     $finish;
