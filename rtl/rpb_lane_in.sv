@@ -347,53 +347,126 @@ module rpb_lane_in #(
   end
 
   // ==========================================================================
-  // Consumer marker
+  // Consumer markers
   // ==========================================================================
 
-  // Requests queued, or taken and not yet issued. Four bits hold the four
-  // queue entries and up to eleven that the reader has taken.
-  logic [3:0] outstanding;
-  logic [3:0] outstanding_next;
-  logic       consumer_waiting;
-  logic [3:0] consumer_wait;
+  // Requests queued, or taken by the reader and not yet issued. The four
+  // queue entries and the reader's one request make five at most.
+  logic [2:0] outstanding;
+  logic [2:0] outstanding_next;
+  logic [2:0] issue_count;
+  logic [2:0] issue_count_next;
 
-  // Outstanding requests
-  assign outstanding_next = outstanding + 4'(request_arrival) - 4'(request_issued);
+  // Outstanding and issued requests
+  assign outstanding_next = outstanding + 3'(request_arrival) - 3'(request_issued);
+  assign issue_count_next = issue_count + 3'(request_issued);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= 4'd0;
+      outstanding <= 3'd0;
+      issue_count <= 3'd0;
     end else begin
       outstanding <= outstanding_next;
+      issue_count <= issue_count_next;
     end
   end
 
-  // A request in the marker's own cycle counts as earlier than the marker.
-  // Requests issue in order, so the marker is due after as many issues as
-  // there were outstanding requests when it arrived. A newer marker replaces
-  // a waiting one.
+  // A marker is due when the issue count reaches its due count, the issue
+  // count at arrival plus the requests outstanding then. A request in the
+  // marker's own cycle counts as earlier. Requests issue in order, and at
+  // most five are outstanding, so due counts modulo 8 are never confused.
+  // Markers wait in arrival order. An arriving marker replaces the newest
+  // waiting one only if both have the same due count, that is, if no
+  // request arrived between them. Waiting markers then have distinct due
+  // counts, so five entries hold the worst case.
+  localparam int MARKERS = 5;
+
+  typedef struct packed {
+    logic [2:0]  due;
+    logic [20:0] position;
+  } marker_entry_t;
+
+  marker_entry_t marker_arriving;
+  marker_entry_t marker_entries [MARKERS];
+  marker_entry_t marker_oldest;
+  marker_entry_t marker_last;
+  logic [2:0]    marker_head;
+  logic [2:0]    marker_tail;
+  logic [2:0]    marker_newest;
+  logic [2:0]    marker_used;
+  logic          marker_now;
+  logic          marker_due;
+  logic          marker_replace;
+  logic          marker_push;
+
+  // Arriving, oldest and newest markers
+  always_comb begin
+    marker_arriving.due      = issue_count_next + outstanding_next;
+    marker_arriving.position = beat_data[20:0];
+  end
+
+  assign marker_newest = (marker_tail == 3'd0) ? 3'(MARKERS - 1) : marker_tail - 3'd1;
+  assign marker_oldest = marker_entries[marker_head];
+  assign marker_last   = marker_entries[marker_newest];
+
+  // A marker with no request ahead takes effect at once, and replaces a
+  // waiting marker that falls due in the same cycle
+  assign marker_now     = consumer_arrival && outstanding_next == 3'd0;
+  assign marker_due     = marker_used != 3'd0 && marker_oldest.due == issue_count_next;
+  assign marker_replace = consumer_arrival && !marker_now && marker_used != 3'd0 && marker_last.due == marker_arriving.due;
+  assign marker_push    = consumer_arrival && !marker_now && !marker_replace;
+
+  // Marker entries
+  for (genvar k = 0; k < MARKERS; k++) begin : g_marker_entry
+    logic          entry_write;
+    logic          entry_clk;
+    marker_entry_t entry;
+
+    assign entry_write = (marker_push && marker_tail == 3'(k)) || (marker_replace && marker_newest == 3'(k));
+
+    rpb_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= marker_arriving;
+    end
+
+    assign marker_entries[k] = entry;
+  end
+
+  // Marker pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      consumer_waiting <= 1'b0;
-      consumer_wait    <= 4'd0;
-      consumer_valid   <= 1'b0;
-    end else if (consumer_arrival) begin
-      consumer_waiting <= outstanding_next != 4'd0;
-      consumer_wait    <= outstanding_next;
-      consumer_valid   <= outstanding_next == 4'd0;
-    end else if (consumer_waiting) begin
-      consumer_waiting <= !(consumer_wait == 4'd1 && request_issued);
-      consumer_wait    <= consumer_wait - 4'(request_issued);
-      consumer_valid   <= consumer_wait == 4'd1 && request_issued;
+      marker_head <= 3'd0;
+      marker_tail <= 3'd0;
+      marker_used <= 3'd0;
     end else begin
-      consumer_valid   <= 1'b0;
+      if (marker_push) begin
+        marker_tail <= (marker_tail == 3'(MARKERS - 1)) ? 3'd0 : marker_tail + 3'd1;
+      end
+      if (marker_due) begin
+        marker_head <= (marker_head == 3'(MARKERS - 1)) ? 3'd0 : marker_head + 3'd1;
+      end
+      marker_used <= marker_used + 3'(marker_push) - 3'(marker_due);
     end
   end
 
-  // Marker position
+  // Marker in effect
   always_ff @(posedge clk) begin
-    if (consumer_arrival) begin
-      consumer_position <= beat_data[20:0];
+    if (!rst_n) begin
+      consumer_valid <= 1'b0;
+    end else begin
+      consumer_valid <= marker_now || marker_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (marker_now || marker_due) begin
+      consumer_position <= marker_now ? marker_arriving.position : marker_oldest.position;
     end
   end
 
