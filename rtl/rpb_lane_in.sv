@@ -372,13 +372,14 @@ module rpb_lane_in #(
   end
 
   // A marker is due when the issue count reaches its due count, the issue
-  // count at arrival plus the requests outstanding then. A request in the
-  // marker's own cycle counts as earlier. Requests issue in order, and at
-  // most five are outstanding, so due counts modulo 8 are never confused.
-  // Markers wait in arrival order. An arriving marker replaces the newest
-  // waiting one only if both have the same due count, that is, if no
-  // request arrived between them. Waiting markers then have distinct due
-  // counts, so five entries hold the worst case.
+  // count plus the requests outstanding at its arrival. A request in the
+  // marker's own cycle counts as earlier, and an issue in that cycle counts
+  // in both terms, so the due count does not wait for the reader. Requests
+  // issue in order, and at most five are outstanding, so due counts modulo 8
+  // are never confused. Markers wait in arrival order. An arriving marker
+  // replaces the newest waiting one only if both have the same due count,
+  // that is, if no request arrived between them. Waiting markers then have
+  // distinct due counts, so five entries hold the worst case.
   localparam int MARKERS = 5;
 
   typedef struct packed {
@@ -394,14 +395,14 @@ module rpb_lane_in #(
   logic [2:0]    marker_tail;
   logic [2:0]    marker_newest;
   logic [2:0]    marker_used;
-  logic          marker_now;
-  logic          marker_due;
   logic          marker_replace;
   logic          marker_push;
+  logic          marker_due;
+  logic          position_arriving;
 
   // Arriving, oldest and newest markers
   always_comb begin
-    marker_arriving.due      = issue_count_next + outstanding_next;
+    marker_arriving.due      = issue_count + outstanding + 3'(request_arrival);
     marker_arriving.position = beat_data[20:0];
   end
 
@@ -409,12 +410,13 @@ module rpb_lane_in #(
   assign marker_oldest = marker_entries[marker_head];
   assign marker_last   = marker_entries[marker_newest];
 
-  // A marker with no request ahead takes effect at once, and replaces a
-  // waiting marker that falls due in the same cycle
-  assign marker_now     = consumer_arrival && outstanding_next == 3'd0;
-  assign marker_due     = marker_used != 3'd0 && marker_oldest.due == issue_count_next;
-  assign marker_replace = consumer_arrival && !marker_now && marker_used != 3'd0 && marker_last.due == marker_arriving.due;
-  assign marker_push    = consumer_arrival && !marker_now && !marker_replace;
+  // Only the reader's issue signal decides whether a marker falls due, so
+  // that it reaches no clock gate and no position flop. A marker with no
+  // request ahead is pushed and falls due in the same cycle.
+  assign marker_replace = consumer_arrival && marker_used != 3'd0 && marker_last.due == marker_arriving.due;
+  assign marker_push    = consumer_arrival && !marker_replace;
+  assign marker_due     = (marker_used != 3'd0) ? marker_oldest.due == issue_count_next :
+                                                  marker_push && marker_arriving.due == issue_count_next;
 
   // Marker entries
   for (genvar k = 0; k < MARKERS; k++) begin : g_marker_entry
@@ -460,14 +462,17 @@ module rpb_lane_in #(
     if (!rst_n) begin
       consumer_valid <= 1'b0;
     end else begin
-      consumer_valid <= marker_now || marker_due;
+      consumer_valid <= marker_due;
     end
   end
 
+  // The position register takes in every cycle the marker that would fall
+  // due. With markers waiting, an arriving marker falls due only in place
+  // of the oldest, whose due count it then has.
+  assign position_arriving = consumer_arrival && (marker_used == 3'd0 || marker_oldest.due == marker_arriving.due);
+
   always_ff @(posedge clk) begin
-    if (marker_now || marker_due) begin
-      consumer_position <= marker_now ? marker_arriving.position : marker_oldest.position;
-    end
+    consumer_position <= position_arriving ? marker_arriving.position : marker_oldest.position;
   end
 
   // ==========================================================================
