@@ -33,11 +33,11 @@ register) are undefined, so that they do not multiply the states.
 
 The block holds, for each lane, the unit queue, the request queue, the
 credit counts, the lane-up flag, the producer position, the consumer
-position in effect, the waiting consumer marker with its count of earlier
-requests, and the reader. Each core has a window of slots addressed as in
-section 7.2 of the Interface Specification, scaled as in section 2.3
-below. Each slot holds the position and picture of the unit last written
-to it.
+position in effect, the waiting consumer markers in arrival order, each
+with its count of earlier requests not yet issued, and the reader. Each
+core has a window of slots addressed as in section 7.2 of the Interface
+Specification, scaled as in section 2.3 below. Each slot holds the
+position and picture of the unit last written to it.
 
 The model covers the following events.
 
@@ -55,12 +55,16 @@ The model covers the following events.
   is dropped by the rule of section 7.2, independently of the other target,
   and the queue head leaves when both are done.
 * Producer markers take effect at the queue head.
-* Consumer markers apply at once when no earlier request is left, and
-  otherwise wait. A later marker replaces a waiting one.
-* Requests are checked against the consumer position in effect, answered
-  with an error word when outside the window, and otherwise wait until the
-  producers of the first and last CTU rows have passed the last column.
-  The words then return in raster order.
+* Consumer markers take effect in the order in which they arrive. Each
+  takes effect once every request that the lane delivered before it has
+  been issued, at once when none is left. A marker that arrives while an
+  earlier one is still waiting replaces it only when no request arrived
+  between the two.
+* Requests are checked against the consumer position in effect, which is
+  then the last consumer marker that arrived before the request. A request
+  is answered with an error word when outside the window, and otherwise
+  waits until the producers of the first and last CTU rows have passed the
+  last column. The words then return in raster order.
 
 The block takes its internal steps (credit grant, marker at the head,
 configuration, marker that may apply, request check) as soon as their
@@ -80,12 +84,14 @@ the lower part (lower half of row R, upper half of row R+1), then raises its
 floor by one column without waiting for the answers. Each part spans two CTU
 rows, so that each fetch checks two producers.
 
-Three behaviours are added so that every rule is reached. Core 1 starts
+Four behaviours are added so that every rule is reached. Core 1 starts
 each row with a configuration packet, which is discarded because of the
 lane, and core 1 also starts each picture with a fetch outside its window.
 Core 0 may decode its last column without fetches, so that it reaches the
 next picture while units of the old picture for it are still queued, and
-those targets are dropped.
+those targets are dropped. Core 2 may decode a column with its upper fetch
+alone, so that one request can arrive between two consumer markers while
+the first of them still waits.
 
 The cores follow a wavefront. The producer of row q sends the first unit of
 column x only once the producer of row q-1 has sent column x + LAG, and the
@@ -113,12 +119,16 @@ Picture width, unit columns            up to 1920      3
 Picture numbers                        modulo 8        modulo 4
 Unit credits a lane                    1 to 4          1
 Request credits a lane                 1 to 4          1
+Waiting consumer markers a lane        up to 5         up to 2
 Fetch height, unit rows                1 to 8          1 or 2
 Fetch width, unit columns              1 to 8          1
 =====================================  ==============  ===============
 
 A fetch of the model spans two CTU rows, as a fetch of up to 8 rows does in
-the design, and never three.
+the design, and never three. Each waiting consumer marker has at least one
+more earlier request than the one ahead of it, so a lane holds at most as
+many waiting markers as it can have requests outstanding. In the design
+these are the 4 request queue entries and the reader's request.
 
 2.4 Left out
 ------------
@@ -137,6 +147,17 @@ the bench.
   them, and the block asserts that none arrives.
 * Request tags. The request fields identify an answer.
 * A fourth core and pictures with more CTU rows than cores.
+
+It also leaves out the following.
+
+* More than two waiting consumer markers. With one request credit, at most
+  two requests are outstanding on a lane.
+* Floor steps of more than one column. Each consumer marker raises the
+  floor by one column or starts the next picture, and a request between two
+  waiting markers, checked against an older position, gets no error answer
+  in any reachable state (run M11p). A wrong marker rule is therefore seen
+  only by the check position property of section 4. The pipeline model
+  reaches the error answer with its two-column fetch (run P10p).
 
 3. Pipeline model
 =================
@@ -159,7 +180,8 @@ Write registers               one a bank (2 banks a window), with the
                               producer, the unit and its wait count
 Round-robin pointer           one a bank
 Consumer floor                the position in effect
-Waiting consumer marker       floor and count of earlier requests
+Waiting consumer markers      up to 2 in arrival order, each with its floor
+                              and count of earlier requests
 Producer progress             the column passed
 Windows                       2 banks of 4 slots a core
 ============================  ==============================================
@@ -182,9 +204,13 @@ writes that took their bank in the same cycle.
 #. A unit head leaves the queue when every target is in a write register.
    A producer marker at the head takes effect only when no write register
    holds a write of its producer.
-#. A consumer marker that had no earlier request left at the start of the
-   cycle takes effect at its end. A newly arrived marker counts the requests
-   in the queue and the reader, including a request of the same cycle.
+#. The oldest waiting consumer marker takes effect at the end of the cycle
+   if it had no earlier request left at the start of the cycle, so at most
+   one marker takes effect a cycle. A newly arrived marker counts the
+   requests in the queue and the reader, including a request of the same
+   cycle. It replaces the newest waiting marker when that marker has the
+   same count, that is when no request arrived between the two, and
+   otherwise queues behind it.
 #. Arrivals enter the queues, and each lane is granted at most one credit of
    each kind, seen by the core in the next cycle.
 
@@ -198,9 +224,11 @@ window of 2 columns (bank x[0] holds one column), a picture 3 columns wide,
 part of its window one column wide, may repeat that fetch, and fetches the
 lower part either one column wide or two columns wide (REACH 1), in either
 order. A one-column fetch holds one bank for its whole burst, and the
-two-column fetch reaches past the floor of the previous marker. Core 1
-starts the picture with a fetch outside its window. After a finished
-picture the model returns to its start.
+two-column fetch reaches past the floor of the previous marker. Core 0 may
+send its floor marker in the cycle of any fetch of its decode column and
+leave the other part unfetched. Core 1 starts the picture with a fetch
+outside its window. After a finished picture the model returns to its
+start.
 
 3.3 Left out
 ------------
@@ -208,7 +236,8 @@ picture the model returns to its start.
 The pipeline model leaves out configuration, lane start, drops, picture
 overlap and stale words from an earlier picture, which the message model
 covers. It also leaves out the elastic buffers, the SRAM and launch
-latency after the bank grant, and the outbound lane.
+latency after the bank grant, the outbound lane, and more than two waiting
+consumer markers a lane.
 
 4. Properties
 =============
@@ -227,6 +256,11 @@ Order           Each answer belongs to the oldest outstanding    both
                 request, and its words come in raster order.
 Marker order    A consumer marker takes effect only when no      both
                 request sent before it is still outstanding.
+Check position  Each request is checked against the last         both
+                consumer marker that arrived before it. An
+                invariant holds this for each request in the
+                queue, and an assertion for the position used
+                at the check.
 Progress order  A producer's progress never counts before its    pipeline
                 write reached the bank. It is checked through
                 data, since a read after the progress must
@@ -247,14 +281,15 @@ Deadlock        No reachable state has only transitions back to  both
 ------------------
 
 The correct models pass every property. The figures below are from one
-``make model`` run on two threads, which took 3 min 41 s in all with the
-generation and compilation of the verifiers.
+``make model`` run on two threads, which took 6 min 52 s in all with the
+generation and compilation of the verifiers. Each verifier finished within
+the 300 s limit of ``make model``.
 
 ===============  ===========  ============  ========
 Model            States       Rules fired   Time, s
 ===============  ===========  ============  ========
-rpb_messages     7,575,489    44,096,574    130
-rpb_pipeline     426,096      4,834,451     60
+rpb_messages     9,238,529    55,698,116    191
+rpb_pipeline     1,207,433    14,743,838    165
 ===============  ===========  ============  ========
 
 5.2 Broken rules
@@ -262,46 +297,65 @@ rpb_pipeline     426,096      4,834,451     60
 
 Each property was seen to fail once on a copy of a model with one rule
 broken. Only the correct models are kept. Where the first failure is an
-internal assertion, the run was repeated with that assertion removed, so
-that the failure at the ports is known too. The following table lists the
-runs.
+internal check, the run was repeated with that check removed, so that the
+failure at the ports is known too. The marker checks are the marker order
+assertion and the check position invariant and assertion. The following
+table lists the runs.
 
-====  ========  =============================================  ==========================================  ======  =====
-Run   Model     Broken rule                                    First failure                               States  Steps
-====  ========  =============================================  ==========================================  ======  =====
-M1    messages  Consumer marker applies at once                marker took effect before an earlier        67      6
+====  ========  =============================================  ==========================================  =======  =====
+Run   Model     Broken rule                                    First failure                               States   Steps
+====  ========  =============================================  ==========================================  =======  =====
+M1    messages  Consumer marker applies at once                marker took effect before an earlier        75       9
                                                                request was issued
-M2    messages  As M1, marker check removed                    slot overwritten before its read was        4824    25
+M2    messages  As M1, marker checks removed                   error answer to a request inside the        748      18
+                                                               window
+M2p   messages  As M2, ownership and error checks removed      word holds another position                 4322     28
+M3    messages  Unit written while x < F + 3 (window 2)        slot overwritten inside the window          3277     21
+M4    messages  Fetch does not wait for producers              word holds another position                 41       6
+M5    messages  Fetch waits for the first CTU row only         word holds another position                 827      18
+M6    messages  Error answer passes a busy reader              answer out of request order                 29091    42
+M7    messages  Request checked before a marker that may       request checked against another             8945     30
+                apply                                          consumer position
+M7p   messages  As M7, marker checks removed                   error answer to a request inside the        68473    50
+                                                               window
+M8    messages  Target of a later consumer waits, no drop      deadlock                                    804635   88
+M9    messages  Credit granted without counting used entries   credits and entries above the limit         38       6
+M10   messages  A later consumer marker always replaces a      check position invariant                    473451   75
+                waiting one
+M11   messages  As M10, check position invariant removed       request checked against another             458860   76
+                                                               consumer position
+M11p  messages  As M11, check position assertion removed       none                                        9285789
+P1    pipeline  Producer marker ignores its write registers    word holds another position                 80354    13
+P2    pipeline  No write promotion                             write waited past its promotion             375507   13
+P3    pipeline  Consumer marker applies at once                check position invariant                    52       4
+P3p   pipeline  As P3, marker checks removed                   error answer to a request inside the        10369    11
+                                                               window
+P4    pipeline  Request behind a waiting marker not held       request checked against another             5075     12
+                                                               consumer position
+P4p   pipeline  As P4, marker checks removed                   error answer to a request inside the        14108    12
+                                                               window
+P5    pipeline  Every request held while any marker waits      deadlock                                    688002   15
+P6    pipeline  Unit written while x < F + 3 (window 2)        slot overwritten inside the window          156241   14
+P7    pipeline  Request of the marker's cycle counted after    check position invariant                    52       4
+                it
+P7p   pipeline  As P7, marker checks removed                   slot overwritten before its read was        12084    17
                                                                issued
-M2p   messages  As M2, ownership and error checks removed      word holds another position                 5605    26
-M3    messages  Unit written while x < F + 3 (window 2)        slot overwritten inside the window          3149    20
-M4    messages  Fetch does not wait for producers              word holds another position                 41      5
-M5    messages  Fetch waits for the first CTU row only         word holds another position                 663     18
-M6    messages  Error answer passes a busy reader              answer out of request order                 30031   41
-M7    messages  Request checked before a marker that may       error answer to a request inside the        83811   49
-                apply                                          window
-M8    messages  Target of a later consumer waits, no drop      deadlock                                    714960  94
-M9    messages  Credit granted without counting used entries   credits and entries above the limit         38      5
-P1    pipeline  Producer marker ignores its write registers    word holds another position                 57448   11
-P2    pipeline  No write promotion                             write waited past its promotion             47478   12
-P3    pipeline  Consumer marker applies at once                marker took effect before an earlier        176     4
-                                                               request was issued
-P3p   pipeline  As P3, marker check removed                    error answer to a request inside the        3800    9
+P8    pipeline  Fetch waits for the first CTU row only         word holds another position                 11783    11
+P9    pipeline  A later consumer marker always replaces a      check position invariant                    424      3
+                waiting one
+P10   pipeline  As P9, check position invariant removed        request checked against another             25341    9
+                                                               consumer position
+P10p  pipeline  As P10, check position assertion removed       error answer to a request inside the        16891    11
                                                                window
-P4    pipeline  Request behind a waiting marker not held       error answer to a request inside the        10801   13
-                                                               window
-P5    pipeline  Every request held while any marker waits      deadlock                                    151755  15
-P6    pipeline  Unit written while x < F + 3 (window 2)        slot overwritten inside the window          10866   13
-P7    pipeline  Request of the marker's cycle counted after    marker took effect before an earlier        5346    10
-                it                                             request was issued
-P8    pipeline  Fetch waits for the first CTU row only         word holds another position                 2821    10
-====  ========  =============================================  ==========================================  ======  =====
+====  ========  =============================================  ==========================================  =======  =====
 
 The verifier stops at the first error, and with two threads the number of
-states explored before it varies from run to run. The kind of failure and
-the trace do not depend on it.
+states explored before it and the trace vary from run to run. The kind of
+failure does not.
 
-M1 to M2p reproduce review finding R3, and P1 reproduces finding R4.
+M11p finds no error in its whole state space, for the reason given in
+section 2.4. M1 to M2p reproduce review finding R3, and P1 reproduces
+finding R4.
 
 5.3 Decoder schedule and the R2 deadlock
 ----------------------------------------
@@ -316,18 +370,18 @@ window.
 ======  ===  =====  ===========  ==========  ==========  ========
 Window  LAG  REACH  Marker step  Decode      Result      States
 ======  ===  =====  ===========  ==========  ==========  ========
-2       0    0      1            two sides   pass        7575489
-2       1    0      1            two sides   deadlock    27208
-2       4    0      1            two sides   deadlock    1720
-2       0    1      1            two sides   pass        282395
-2       1    1      1            two sides   deadlock    3924
-4       1    0      1            two sides   pass        6821904
-4       2    0      1            two sides   deadlock    43968
-4       1    1      1            two sides   pass        688284
-4       1    2      1            two sides   deadlock    19577
-2       0    1      1 (width 4)  two sides   pass        187939
-2       0    1      2 (width 4)  two sides   deadlock    13744
-2       0    0      1            one decode  deadlock    3364
+2       0    0      1            two sides   pass        9238529
+2       1    0      1            two sides   deadlock    20287
+2       4    0      1            two sides   deadlock    2344
+2       0    1      1            two sides   pass        348315
+2       1    1      1            two sides   deadlock    3381
+4       1    0      1            two sides   pass        8384944
+4       2    0      1            two sides   deadlock    53904
+4       1    1      1            two sides   pass        818604
+4       1    2      1            two sides   deadlock    20511
+2       0    1      1 (width 4)  two sides   pass        224531
+2       0    1      2 (width 4)  two sides   deadlock    12380
+2       0    0      1            one decode  deadlock    3160
 ======  ===  =====  ===========  ==========  ==========  ========
 
 At both window widths the cores make progress exactly when 2 LAG + REACH is
@@ -371,7 +425,7 @@ The models needed the following decisions, which the Interface
 Specification should state. The section numbers are those of the Interface
 Specification.
 
-Decisions 2, 4 and 8 are stated in the present Interface Specification
+Decisions 2, 3, 4 and 8 are stated in the present Interface Specification
 (sections 4.4, 6.4 and 7.4). The others are not.
 
 #. Unit head and progress (sections 5.3 and 7.3). A unit leaves its queue
@@ -387,14 +441,24 @@ Decisions 2, 4 and 8 are stated in the present Interface Specification
    is checked. If the floor register updates one cycle after the last
    earlier request is issued, the reader holds the next request for that
    cycle (one bubble). Without this a request is checked against the old
-   floor and gets an error answer or wrong words (runs M7 and P4).
-#. Requests ahead of a waiting marker (section 4.4). A waiting marker holds
-   only the requests delivered after it. Holding every request while a
-   marker waits deadlocks (run P5).
+   floor and gets an error answer or wrong words (runs M7, M7p, P4 and
+   P4p).
+#. Consumer markers in order (section 4.4). Consumer markers take effect in
+   the order in which they arrive, each once every request that the lane
+   delivered before it has been issued. A marker that arrives while an
+   earlier one is still waiting replaces it only when no request arrived
+   between the two. Each request is then checked against the last marker
+   that arrived before it. A marker that always replaces a waiting one
+   checks the requests between the two against an older position (runs M10
+   and P9), and a request inside the window then gets an error answer (run
+   P10p). The block therefore needs a queue of waiting markers, each with
+   its count of earlier requests, as deep as the requests that a lane can
+   have outstanding. A waiting marker holds only the requests delivered
+   after it. Holding every request while a marker waits deadlocks (run P5).
 #. A request in the same cycle as a consumer marker (section 4.1). The
    request counts as delivered before the marker, and the marker waits for
-   it (run P7). A core must therefore not send, in the cycle of a consumer
-   marker, a request that relies on that marker's floor.
+   it (runs P7 and P7p). A core must therefore not send, in the cycle of a
+   consumer marker, a request that relies on that marker's floor.
 #. Error answers in order (sections 6.3 and 6.4). The sentence "The requests
    of one lane are answered in order" includes error answers. An error
    answer enters the read pipeline only after every word of each earlier
@@ -411,7 +475,7 @@ Decisions 2, 4 and 8 are stated in the present Interface Specification
 #. Write promotion (section 7.4). The wait count of a write register counts
    the cycles in which the write lost its bank to a read. After four such
    cycles the write takes the bank, so no write waits more than four cycles
-   (run P2). A write register is loaded again only in the cycle after its
+   in its bank's write register (run P2). A write register is loaded again only in the cycle after its
    write took the bank, and a unit that arrives at an empty queue is seen by
    the writer in the next cycle. Neither is a bypass that the specification
    states.
@@ -478,11 +542,11 @@ after every unit column. The following table lists the cases.
      - Core 1 fetches a column inside its window that waits for producer 2, then fetches outside its window.
      - The error word follows every word of the first fetch.
    * - BC6
-     - M7, P4
+     - M7, M7p, P4, P4p
      - Core 0 has fetches of column 1 and a floor marker waiting. It sends a marker for picture 1, floor 0, then a fetch of column 0. In the cycle form, core 0 sends floor 1 in the cycle in which its last fetch issues, and in the next cycle fetches columns 9 to 16.
      - The fetch after the marker returns data of picture 1, checked against the new position. In the cycle form the fetch of columns 9 to 16 returns data, not an error word.
    * - BC7
-     - P7
+     - P7, P7p
      - Core 0 sends its last fetch of column 0 and floor 1 in the same cycle.
      - The marker waits for that fetch, and column 16 is not written before the fetch issues.
    * - BC8
@@ -513,6 +577,10 @@ after every unit column. The following table lists the cases.
      - Marker step 2
      - Producer 0 sends markers every second column. Core 0 at floor 1 fetches columns 1 to 16.
      - The block stalls on the unit of column 17. No data is corrupted.
+   * - BC15
+     - M10 to M11p, P9 to P10p
+     - Before producer 0 has passed column 0, core 0 fetches rows 0 to 7 of column 0 and sends floor 1 in the same cycle. While that fetch waits, core 0 fetches rows 12 to 19 of columns 9 to 16 and sends floor 2 in the same cycle. Producers 0 and 1 then send columns 0 to 16.
+     - The first fetch returns column 0. Floor 1 takes effect when it is issued, and the second fetch is checked against floor 1 and returns the units of columns 9 to 16, not an error word. Floor 2 takes effect only after the second fetch is issued.
 
 BC12, BC13 and BC14 fail at the decoder level, not in the block. Each checks
 that the block stalls without corrupting data.
@@ -560,5 +628,7 @@ the waiting write, so it returns the old contents of the slot.
 compiles them with ``cc -O2 -mcx16`` and runs them. Each log is kept as
 ``build/model/<model>.log``. A schedule of section 5.3 is run by changing
 the constants WINDOW, WIDTH, LAG, REACH, MARKER_STEP or ONE_DECODE at the
-top of ``model/rpb_messages.m``. The broken-rule runs of section 5.2 are
-edits of a copy of a model, each changing the rule named in the table.
+top of ``model/rpb_messages.m``. The runs without the discarded packet and
+the fetch outside the window set DISCARDING and OUTSIDE to CORES. The
+broken-rule runs of section 5.2 are edits of a copy of a model, each
+changing the rule named in the table.

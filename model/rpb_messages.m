@@ -33,16 +33,20 @@ const
 -- In every picture the DISCARDING core starts its row with a configuration
 -- packet, which is discarded, the OUTSIDE core starts with a fetch outside its
 -- window, and the SKIPPING core may decode its last column without fetches,
--- so that it can reach the next picture before the units it skipped.
+-- so that it can reach the next picture before the units it skipped. The
+-- PARTIAL core may decode a column with its upper fetch alone, so that one
+-- request can arrive between two waiting consumer markers.
 const
   DISCARDING    : 1;
   OUTSIDE       : 1;
   SKIPPING      : 0;
+  PARTIAL       : 2;
 
 const
   UNIT_ROWS     : CORES * HALVES;
   SLOT_ROWS     : 2 * HALVES;
   OUTSTANDING   : REQUEST_LIMIT + 1;
+  MARKERS       : OUTSTANDING;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -65,6 +69,8 @@ type
   RequestCount  : 0..REQUEST_LIMIT;
   OutIndex      : 0..OUTSTANDING-1;
   OutCount      : 0..OUTSTANDING;
+  MarkerIndex   : 0..MARKERS-1;
+  MarkerCount   : 0..MARKERS;
 
   Slot : record
     valid       : boolean;
@@ -92,6 +98,13 @@ type
     right       : Column;
   end;
 
+  -- consumer marker and its count of earlier requests not yet issued
+  Marker : record
+    picture     : Picture;
+    floor       : Column;
+    ahead       : OutCount;
+  end;
+
   Lane : record
     up          : boolean;
 
@@ -114,11 +127,9 @@ type
     floor_picture   : Picture;
     floor           : Column;
 
-    -- consumer marker waiting for earlier requests
-    waiting_valid   : boolean;
-    waiting_picture : Picture;
-    waiting_floor   : Column;
-    waiting_ahead   : OutCount;
+    -- consumer markers waiting for earlier requests, oldest first
+    markers         : array [MarkerIndex] of Marker;
+    marker_count    : MarkerCount;
 
     -- reader
     reader_busy     : boolean;
@@ -392,34 +403,52 @@ begin
   lane[i].unit_count := lane[i].unit_count + 1;
 end;
 
+-- requests in the queue and the reader
+function Unissued(i: Core): OutCount;
+begin
+  if lane[i].reader_busy then
+    return lane[i].request_count + 1;
+  end;
+  return lane[i].request_count;
+end;
+
 -- a request has been issued
 procedure Issued(i: Core);
 begin
-  if lane[i].waiting_valid then
-    assert lane[i].waiting_ahead > 0 "request issued behind a waiting consumer marker";
-    lane[i].waiting_ahead := lane[i].waiting_ahead - 1;
+  for k: MarkerIndex do
+    if k < lane[i].marker_count then
+      assert lane[i].markers[k].ahead > 0 "request issued behind a waiting consumer marker";
+      lane[i].markers[k].ahead := lane[i].markers[k].ahead - 1;
+    end;
   end;
 end;
 
+-- oldest waiting marker
 procedure ApplyConsumerMarker(i: Core);
 var
   k : OutIndex;
 begin
-  for k := 0 to OUTSTANDING - 1 do
-    if k < consumer[i].count then
-      assert !ColumnLater(lane[i].waiting_picture, lane[i].waiting_floor,
-                          consumer[i].waiting[k].picture, consumer[i].waiting[k].decode)
-        "consumer marker took effect before an earlier request was issued";
+  alias m: lane[i].markers[0] do
+    for k := 0 to OUTSTANDING - 1 do
+      if k < consumer[i].count then
+        assert !ColumnLater(m.picture, m.floor,
+                            consumer[i].waiting[k].picture, consumer[i].waiting[k].decode)
+          "consumer marker took effect before an earlier request was issued";
+      end;
     end;
+
+    lane[i].floor_valid := true;
+    lane[i].floor_picture := m.picture;
+    lane[i].floor := m.floor;
   end;
 
-  lane[i].floor_valid := true;
-  lane[i].floor_picture := lane[i].waiting_picture;
-  lane[i].floor := lane[i].waiting_floor;
-  lane[i].waiting_valid := false;
-  undefine lane[i].waiting_picture;
-  undefine lane[i].waiting_floor;
-  undefine lane[i].waiting_ahead;
+  for n: MarkerIndex do
+    if n < MARKERS - 1 then
+      lane[i].markers[n] := lane[i].markers[n + 1];
+    end;
+  end;
+  undefine lane[i].markers[MARKERS - 1];
+  lane[i].marker_count := lane[i].marker_count - 1;
 end;
 
 -- Arrival of a packet that takes a unit credit. A discarded packet frees its
@@ -461,24 +490,32 @@ begin
   PushUnit(i, e);
 end;
 
+-- A marker replaces the newest waiting one only when no request arrived
+-- between the two. Otherwise it queues behind it, since the requests between
+-- them must be checked against the older marker.
 procedure ArriveConsumerMarker(i: Core; p: Picture; floor: Column);
 var
   ahead : OutCount;
+  last  : MarkerCount;
 begin
   if !rx_up[i] then
     return;
   end;
   lane[i].up := true;
 
-  ahead := lane[i].request_count;
-  if lane[i].reader_busy then
-    ahead := ahead + 1;
+  ahead := Unissued(i);
+  last := lane[i].marker_count;
+  if last > 0 then
+    if lane[i].markers[last - 1].ahead = ahead then
+      last := last - 1;
+    end;
   end;
 
-  lane[i].waiting_valid := true;
-  lane[i].waiting_picture := p;
-  lane[i].waiting_floor := floor;
-  lane[i].waiting_ahead := ahead;
+  assert last < MARKERS "consumer marker queue overflow";
+  lane[i].markers[last].picture := p;
+  lane[i].markers[last].floor := floor;
+  lane[i].markers[last].ahead := ahead;
+  lane[i].marker_count := last + 1;
 end;
 
 procedure ArriveRequest(i: Core; request: Request);
@@ -530,6 +567,9 @@ begin
   lane[i].request_count := lane[i].request_count - 1;
 
   assert lane[i].floor_valid "request before a consumer position";
+  assert lane[i].floor_picture = consumer[i].waiting[0].picture
+         & lane[i].floor = consumer[i].waiting[0].decode
+    "request checked against another consumer position";
   if InWindow(i, lane[i].floor, request) then
     lane[i].reader_busy := true;
     lane[i].reader_request := request;
@@ -556,7 +596,7 @@ begin
     changed := false;
 
     -- consumer marker, then the requests behind it
-    if lane[i].waiting_valid & lane[i].waiting_ahead = 0 then
+    if lane[i].marker_count > 0 & lane[i].markers[0].ahead = 0 then
       ApplyConsumerMarker(i);
       changed := true;
     elsif !lane[i].reader_busy & lane[i].request_count > 0 then
@@ -667,10 +707,8 @@ begin
     lane[i].floor_valid := false;
     undefine lane[i].floor_picture;
     undefine lane[i].floor;
-    lane[i].waiting_valid := false;
-    undefine lane[i].waiting_picture;
-    undefine lane[i].waiting_floor;
-    undefine lane[i].waiting_ahead;
+    undefine lane[i].markers;
+    lane[i].marker_count := 0;
     lane[i].reader_busy := false;
     undefine lane[i].reader_request;
     undefine lane[i].reader_picture;
@@ -947,6 +985,13 @@ ruleset i: Core do
     consumer[i].stage := C_MARKER;
   end;
 
+  rule "consumer decodes a column with its upper fetch only"
+    i = PARTIAL & consumer[i].stage = C_LOWER
+  ==>
+  begin
+    consumer[i].stage := C_MARKER;
+  end;
+
   -- The floor rises once the fetches of its column are sent, before their
   -- answers return.
   rule "consumer sends floor marker"
@@ -1060,6 +1105,32 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
+-- The request at place n of the lane's unissued requests will be checked
+-- against the newest waiting marker that arrived before it, or else against
+-- the position in effect. That must be the core's position when it sent the
+-- request.
+function CheckedAtOwnPosition(i: Core; n: OutIndex): boolean;
+var
+  picture : Picture;
+  floor   : Column;
+begin
+  if !lane[i].floor_valid then
+    return false;
+  end;
+
+  picture := lane[i].floor_picture;
+  floor := lane[i].floor;
+  for k: MarkerIndex do
+    if k < lane[i].marker_count then
+      if lane[i].markers[k].ahead <= n then
+        picture := lane[i].markers[k].picture;
+        floor := lane[i].markers[k].floor;
+      end;
+    end;
+  end;
+  return picture = consumer[i].waiting[n].picture & floor = consumer[i].waiting[n].decode;
+end;
+
 -- Every other property is an assertion where the event happens: ownership
 -- at each write, data and order at each answer, the marker order where a
 -- consumer marker takes effect, and deadlock by the verifier.
@@ -1067,4 +1138,11 @@ invariant "credits held and entries used within the limits"
   forall i: Core do
     producer[i].credits + lane[i].unit_count <= UnitLimit(i)
     & consumer[i].credits + lane[i].request_count <= RequestLimit(i)
+  end;
+
+invariant "each request checked against the last consumer marker before it"
+  forall i: Core do
+    forall j: RequestIndex do
+      j >= lane[i].request_count | CheckedAtOwnPosition(i, Unissued(i) - lane[i].request_count + j)
+    end
   end;

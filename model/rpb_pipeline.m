@@ -24,14 +24,19 @@ const
   LAG           : 0;
   REACH         : 1;
 
--- The OUTSIDE core starts each picture with a fetch outside its window.
+-- The OUTSIDE core starts each picture with a fetch outside its window. The
+-- PARTIAL core may send its floor marker in the cycle of any fetch of its
+-- decode column, so that one request can arrive between two waiting
+-- consumer markers.
 const
   OUTSIDE       : 1;
+  PARTIAL       : 0;
 
 const
   UNIT_ROWS     : CORES * HALVES;
   SLOT_ROWS     : 2 * HALVES;
   OUTSTANDING   : REQUEST_LIMIT + 1;
+  MARKERS       : OUTSTANDING;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -55,6 +60,8 @@ type
   RequestCount  : 0..REQUEST_LIMIT;
   OutIndex      : 0..OUTSTANDING-1;
   OutCount      : 0..OUTSTANDING;
+  MarkerIndex   : 0..MARKERS-1;
+  MarkerCount   : 0..MARKERS;
 
   -- inputs of one cycle on one lane
   BeatChoice    : enum { NO_BEAT, PRODUCER_BEAT, CONSUMER_BEAT };
@@ -83,6 +90,12 @@ type
     right       : Column;
   end;
 
+  -- consumer marker and its count of earlier requests not yet issued
+  Marker : record
+    floor       : Progress;
+    ahead       : OutCount;
+  end;
+
   ReaderState : enum { R_IDLE, R_WAIT, R_BURST };
 
   Lane : record
@@ -95,10 +108,9 @@ type
     made        : Progress;
     floor       : Progress;
 
-    -- consumer marker waiting for earlier requests
-    waiting_valid : boolean;
-    waiting_floor : Progress;
-    waiting_ahead : OutCount;
+    -- consumer markers waiting for earlier requests, oldest first
+    markers     : array [MarkerIndex] of Marker;
+    marker_count : MarkerCount;
 
     -- request check and burst sequencer
     reader      : ReaderState;
@@ -476,6 +488,60 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Consumer markers
+-- ----------------------------------------------------------------------------
+
+-- requests in the queue and the reader
+function Unissued(i: Core): OutCount;
+begin
+  if lane[i].reader != R_IDLE then
+    return lane[i].request_count + 1;
+  end;
+  return lane[i].request_count;
+end;
+
+-- A marker replaces the newest waiting one only when no request arrived
+-- between the two. Otherwise it queues behind it, since the requests between
+-- them must be checked against the older marker.
+procedure ArriveConsumerMarker(i: Core; floor: Progress);
+var
+  ahead : OutCount;
+  last  : MarkerCount;
+begin
+  ahead := Unissued(i);
+  last := lane[i].marker_count;
+  if last > 0 then
+    if lane[i].markers[last - 1].ahead = ahead then
+      last := last - 1;
+    end;
+  end;
+
+  assert last < MARKERS "consumer marker queue overflow";
+  lane[i].markers[last].floor := floor;
+  lane[i].markers[last].ahead := ahead;
+  lane[i].marker_count := last + 1;
+end;
+
+-- The request at place n of the lane's unissued requests will be checked
+-- against the newest waiting marker that arrived before it, or else against
+-- the floor in effect. That must be the core's floor when it sent the
+-- request.
+function CheckedAtOwnFloor(i: Core; n: OutIndex): boolean;
+var
+  floor : Progress;
+begin
+  floor := lane[i].floor;
+  for k: MarkerIndex do
+    if k < lane[i].marker_count then
+      if lane[i].markers[k].ahead <= n then
+        floor := lane[i].markers[k].floor;
+      end;
+    end;
+  end;
+  return floor = consumer[i].waiting[n].decode;
+end;
+
+-- ----------------------------------------------------------------------------
 -- One core_clk cycle
 -- ----------------------------------------------------------------------------
 
@@ -512,7 +578,7 @@ begin
   -- register values at the start of the cycle
   for i: Core do
     floor_now[i] := lane[i].floor;
-    apply[i] := lane[i].waiting_valid & lane[i].waiting_ahead = 0;
+    apply[i] := lane[i].marker_count > 0 & lane[i].markers[0].ahead = 0;
     head_valid[i] := lane[i].unit_count > 0;
     if head_valid[i] then
       head_kind[i] := lane[i].units[0].kind;
@@ -549,7 +615,7 @@ begin
   -- bypassing the empty queue. A request behind a waiting consumer marker
   -- is held until the marker has taken effect.
   for i: Core do
-    held := lane[i].waiting_valid & lane[i].waiting_ahead = 0;
+    held := lane[i].marker_count > 0 & lane[i].markers[0].ahead = 0;
     if lane[i].reader = R_IDLE & !held then
       has_source := false;
       if lane[i].request_count > 0 then
@@ -569,6 +635,8 @@ begin
       end;
 
       if has_source then
+        assert floor_now[i] = consumer[i].waiting[0].decode
+          "request checked against another consumer position";
         if InWindow(i, floor_now[i], source) then
           lane[i].reader := R_WAIT;
           lane[i].request := source;
@@ -711,24 +779,31 @@ begin
     end;
   end;
 
-  -- Consumer markers. One that had no earlier request left at the start of
-  -- the cycle takes effect at its end. A request in the same cycle as a
-  -- marker counts as earlier.
+  -- Consumer markers in arrival order. The oldest takes effect at the end of
+  -- the cycle if it had no earlier request left at its start.
   for i: Core do
     if apply[i] then
       for n: OutIndex do
         if n < consumer[i].count then
-          assert consumer[i].waiting[n].decode >= lane[i].waiting_floor
+          assert consumer[i].waiting[n].decode >= lane[i].markers[0].floor
             "consumer marker took effect before an earlier request was issued";
         end;
       end;
-      lane[i].floor := lane[i].waiting_floor;
-      lane[i].waiting_valid := false;
-      undefine lane[i].waiting_floor;
-      undefine lane[i].waiting_ahead;
-    elsif lane[i].waiting_valid then
-      assert lane[i].waiting_ahead >= issued[i] "request issued behind a waiting consumer marker";
-      lane[i].waiting_ahead := lane[i].waiting_ahead - issued[i];
+      lane[i].floor := lane[i].markers[0].floor;
+      for m: MarkerIndex do
+        if m < MARKERS - 1 then
+          lane[i].markers[m] := lane[i].markers[m + 1];
+        end;
+      end;
+      undefine lane[i].markers[MARKERS - 1];
+      lane[i].marker_count := lane[i].marker_count - 1;
+    end;
+
+    for m: MarkerIndex do
+      if m < lane[i].marker_count then
+        assert lane[i].markers[m].ahead >= issued[i] "request issued behind a waiting consumer marker";
+        lane[i].markers[m].ahead := lane[i].markers[m].ahead - issued[i];
+      end;
     end;
   end;
 
@@ -744,20 +819,15 @@ begin
       lane[i].units[lane[i].unit_count] := packet[i];
       lane[i].unit_count := lane[i].unit_count + 1;
     elsif beat[i] = CONSUMER_BEAT then
-      lane[i].waiting_valid := true;
-      lane[i].waiting_ahead := lane[i].request_count;
-      if lane[i].reader != R_IDLE then
-        lane[i].waiting_ahead := lane[i].waiting_ahead + 1;
-      end;
       consumer[i].upper := false;
       consumer[i].lower := false;
       if consumer[i].floor < WIDTH - 1 then
         consumer[i].floor := consumer[i].floor + 1;
         consumer[i].stage := C_FETCH;
-        lane[i].waiting_floor := consumer[i].floor;
+        ArriveConsumerMarker(i, consumer[i].floor);
       else
         consumer[i].stage := C_DONE;
-        lane[i].waiting_floor := WIDTH;
+        ArriveConsumerMarker(i, WIDTH);
       end;
     end;
   end;
@@ -786,9 +856,8 @@ begin
     lane[i].request_count := 0;
     lane[i].made := 0;
     lane[i].floor := 0;
-    lane[i].waiting_valid := false;
-    undefine lane[i].waiting_floor;
-    undefine lane[i].waiting_ahead;
+    undefine lane[i].markers;
+    lane[i].marker_count := 0;
     lane[i].reader := R_IDLE;
     undefine lane[i].request;
     undefine lane[i].reader_y;
@@ -845,9 +914,11 @@ begin
     return ProducerReady(i);
   end;
   if choice = CONSUMER_BEAT then
-    -- a marker can share its cycle with the last fetch of its column
+    -- a marker can share its cycle with the last fetch of its column, or
+    -- with any fetch on the PARTIAL core
     return (consumer[i].stage = C_MARKER & ask = NO_REQUEST)
-         | (consumer[i].stage = C_FETCH & LastFetch(i, ask));
+         | (consumer[i].stage = C_FETCH & LastFetch(i, ask))
+         | (i = PARTIAL & consumer[i].stage = C_FETCH & ask != NO_REQUEST);
   end;
   return true;
 end;
@@ -869,7 +940,7 @@ function PictureDone(): boolean;
 begin
   return forall i: Core do
            producer[i].stage = P_DONE & consumer[i].stage = C_DONE & consumer[i].count = 0
-           & lane[i].unit_count = 0 & lane[i].request_count = 0 & !lane[i].waiting_valid
+           & lane[i].unit_count = 0 & lane[i].request_count = 0 & lane[i].marker_count = 0
            & lane[i].reader = R_IDLE
            & write[i][0].valid = false & write[i][1].valid = false
          end;
@@ -883,3 +954,14 @@ rule "picture finished"
 begin
   Reset();
 end;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+
+invariant "each request checked against the last consumer marker before it"
+  forall i: Core do
+    forall j: RequestIndex do
+      j >= lane[i].request_count | CheckedAtOwnFloor(i, Unissued(i) - lane[i].request_count + j)
+    end
+  end;
