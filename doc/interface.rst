@@ -47,9 +47,10 @@ scan_in           16     in         scan chain inputs
 scan_out          16     out        scan chain outputs
 ================  =====  =========  ==========================================
 
-In functional mode test_mode and scan_en are held at 0. The test inputs
-select the clock at every clock root as shown in the following table.
-test_mode may change only while every clock is stopped.
+In functional mode test_mode and scan_en are held at 0. test_mode may
+change only while every clock is stopped low, and the block then keeps its
+state. The test inputs select the clock at every clock root as shown in the
+following table.
 
 =========  =======  ======================  ==============================
 test_mode  scan_en  Clock at every root     Ports
@@ -173,11 +174,12 @@ in_data  Field
 The consumer's window is unit rows 16R-8 to 16R+23 and unit columns F to
 F+15. A consumer marker takes no credit and never waits behind a unit. It
 takes effect only once every read request that the lane delivered before
-it has been issued (section 6.4). A marker that arrives while an earlier
-one is still waiting replaces it and waits for the requests ahead of
-itself. A request that arrives after a consumer marker is checked against
-that marker's position. The first consumer marker after reset also brings the lane up
-(section 5.2).
+it has been issued (section 6.4). Consumer markers take effect in the order
+in which they arrive. A marker that arrives while an earlier one is still
+waiting replaces it only when no request arrived between the two. A
+request that arrives after a consumer marker is checked against that
+marker's position. The first consumer marker after reset also brings the
+lane up (section 5.2).
 
 4.5 Configuration
 -----------------
@@ -309,6 +311,9 @@ by one word with out<i>_err set, out<i>_data zero and its tag.
 * F <= x0 and x1 <= F+15.
 * 0 <= y0, y1 <= 16H-1 and x1 <= W-1.
 
+A consumer whose row R is H or more must send no request that is inside
+its window, since no unit is written to it.
+
 A request inside the window waits until every producer of the CTU rows
 y0/16 and y1/16 has passed column x1. A producer of row q, picture p, has
 passed column x when its position is later than (p, q, x), that is, when
@@ -335,8 +340,9 @@ arrives in the same cycle as a consumer marker counts as earlier.
 ----------------
 
 While out<i>_valid is low, out<i>_data, out<i>_tag and out<i>_err hold the
-values of the last word. After reset every outbound port but tx_fclk[i] is
-0. tx_fclk[i] follows core_clk in every cycle, reset or not.
+values of the last word. From the first core_clk edge that samples rst_n
+low, every outbound lane port but tx_fclk[i] is 0. tx_fclk[i] follows
+core_clk in every cycle, reset or not.
 
 7. Writes
 =========
@@ -380,8 +386,8 @@ producers in round-robin order at each bank.
 A producer sends the units of a CTU row CTU by CTU from left to right, in
 any order within a CTU, so a unit at column x+16 never comes before the
 unit at column x. A consumer never lowers its floor while it stays at one
-picture and row, and never moves to an earlier picture or row. The block
-checks neither rule.
+picture and row, and never moves to an earlier picture or row. A producer
+never moves its position back. The block checks none of these rules.
 
 7.3 Progress
 ------------
@@ -396,19 +402,21 @@ accepted at its bank returns the written word.
 7.4 Bank order
 --------------
 
-Each bank does one read or one write a cycle. A read takes the bank ahead
-of a write, except that a write that has been offered and refused in four
-cycles takes the bank in the next cycle.
+Each bank does one read or one write a cycle, and a read takes the bank
+ahead of a write. The writer offers each bank one write at a time, from
+the second cycle after the bank took the write before it. A write that has
+been offered and refused in four cycles takes the bank in the next cycle.
 
 Up to three producers write one core's window: the producer of the row
 above the core's row (its lower half), the core's own producer, and the
-producer of the row below (its upper half). Each bank takes their writes in
-round-robin order. After a write of one producer, the bank takes the next
-ready write in the order above, own, below, starting after that producer.
-A ready write therefore waits for at most one write of each other producer
-at its bank, besides the reads ahead of it, and a write that is the only
-one ready waits for reads alone. Beyond that the order is free, because
-the writes never share an address.
+producer of the row below (its upper half). Their writes never share an
+address, so the outcome does not depend on their order. Each bank takes
+their writes in round-robin order. After a write of one producer, the bank
+takes the next ready write in the order above, own, below, starting after
+that producer. A ready write therefore waits for at most one write of each
+other producer at its bank, and a bank for which a read waits in every
+cycle takes one write in every six cycles while writes of two or more
+producers are ready for it.
 
 7.5 Requests that meet
 ----------------------
@@ -452,14 +460,17 @@ During reset and until the lane's inbound side has left reset, the lane
 accepts no beat and no request. Counting the rising edges of rx_fclk[i]
 from the first one at which rst_n is high, a beat or request that lane i
 samples at edge 1 or 2 is lost, and the lane accepts from edge 3 on. rst_n
-is not timed against rx_fclk[i], so when it rises close to a rising edge of
-rx_fclk[i] the count can start one edge later. The core side of a lane
-ignores the elastic buffer until its write side has left reset, which is
-at most 7 core_clk cycles after rst_n rises. Every credit, queue, position,
-window content and the configuration are lost in a reset.
+is not timed against rx_fclk[i], but the constraints bound its path from
+the pin to the first stage of the lane's reset synchronizer to 500 ps,
+setup included. When rst_n rises at its pin less than 500 ps before a
+rising edge of rx_fclk[i] at its pin, the count can therefore start one
+edge later. The core side of a lane ignores the elastic buffer until its
+write side has left reset, which is at most 7 core_clk cycles after rst_n
+rises. Every credit, queue, position, window content and the configuration
+are lost in a reset.
 
-9. Read latency
-===============
+9. Read latency and throughput
+==============================
 
 The latency of a request is the number of core_clk rising edges after the
 rx_fclk edge that samples the request at the pins, up to and including the
@@ -484,6 +495,18 @@ Edge  Stage
 A late rx_fclk phase adds up to one cycle, and a late resolution of the
 first synchronizer stage one more, for at most 10.
 
+The read throughput is stated for the following traffic, with W = 48,
+H = 4 and both credit limits at 4. Each core produces its CTU row at one
+unit every 16 cycles, with a producer marker after each column. Each core
+keeps its floor 10 columns behind the first column that the slowest
+producer of its window has not passed. It sends 5 x 5 unit fetches as fast
+as its request credits allow, only of units that the producer markers sent
+so far have passed. Each lane then returns at least 780 words per 1,000
+cycles over the 8,000 cycles that begin 3,000 cycles after the traffic
+starts. Every one of those cycles counts, including those in which a
+request waits for a producer marker that has been sent but has not yet
+taken effect.
+
 10. Elastic buffer
 ==================
 
@@ -497,14 +520,18 @@ to the read latency of section 9.
 11. Revisions
 =============
 
-The releases differ only in the parity of the stored word, as the table
-below shows.
+The releases differ at the ports as the table below shows. Release 1.2
+added spare cells only, so its behaviour is that of 1.1.
 
 =======  ==============================================================
-Release  Stored word
+Release  Change
 =======  ==============================================================
 1.0      bit 240+j is the even parity of data[15j+14:15j], so each
          16-bit group of data and parity has an even number of ones
 1.1      bit 240+j is the odd parity of data[15j+14:15j], so each
          16-bit group of data and parity has an odd number of ones
+1.3      consumer markers take effect in the order in which they arrive
+         (section 4.4). Up to 1.2 a marker that arrived while an earlier
+         one waited replaced it, so a request between the two was checked
+         against the marker before the earlier one
 =======  ==============================================================
