@@ -27,6 +27,12 @@ package rpb_core_model;
     int        markers_before;
   } request_t;
 
+  typedef struct {
+    int rx_edge;
+    bit request;
+    bit marker;
+  } trace_t;
+
   function automatic bit [239:0] random_unit();
     bit [255:0] data;
     for (int index = 0; index < 8; index++) data[32 * index +: 32] = $urandom;
@@ -57,6 +63,17 @@ package rpb_core_model;
     // Line options
     bit unused_noise;
     int gap_percent;
+
+    // Marker options
+    bit overlap_markers;
+    int repeat_percent;
+    int share_percent;
+    int shared_markers;
+
+    // Requests and consumer markers by rx_fclk edge
+    bit     tracing;
+    int     rx_count;
+    trace_t traced [$];
 
     // Queues
     rpb_packet producer_queue [$];
@@ -144,6 +161,12 @@ package rpb_core_model;
       gap_percent  = 0;
       width        = 0;
       height       = 0;
+      overlap_markers = 0;
+      repeat_percent  = 0;
+      share_percent   = 0;
+      shared_markers  = 0;
+      tracing      = 0;
+      rx_count     = 0;
       link_reset();
     endfunction
 
@@ -402,17 +425,26 @@ package rpb_core_model;
     // Pins
     // ------------------------------------------------------------------------
 
-    // What the pins carried is sampled at this rx_fclk edge
+    // What the pins carried is sampled at this rx_fclk edge. A request counts
+    // as earlier than a consumer marker of its own cycle, so it goes first.
     function void sampled();
-      if (pin_ctrl[0]) begin
-        model.beat(lane, pin_ctrl[2:1], pin_ctrl[3], pin_data, pin_credited);
-        last_beat_edges = model.edges;
-        beats_sampled++;
+      trace_t entry;
+      rx_count++;
+      if (tracing && (pin_ctrl[4] || (pin_ctrl[0] && pin_ctrl[2:1] == KIND_CONSUMER))) begin
+        entry.rx_edge = rx_count;
+        entry.request = pin_ctrl[4];
+        entry.marker  = pin_ctrl[0] && pin_ctrl[2:1] == KIND_CONSUMER;
+        traced.push_back(entry);
       end
       if (pin_ctrl[4]) begin
         model.request(lane, pin_req, pin_probe, model.edges);
         requests_sampled++;
         last_request_edges = model.edges;
+      end
+      if (pin_ctrl[0]) begin
+        model.beat(lane, pin_ctrl[2:1], pin_ctrl[3], pin_data, pin_credited);
+        last_beat_edges = model.edges;
+        beats_sampled++;
       end
       pin_ctrl[0] = 0;
       pin_ctrl[4] = 0;
@@ -446,7 +478,7 @@ package rpb_core_model;
       // Request ready to go
       request_ready = 0;
       if (request_queue.size() != 0 && request_credits > 0 && markers_sent >= request_queue[0].markers_before) begin
-        if (model.request_stable(lane, request_queue[0].bits)) begin
+        if (overlap_markers ? model.request_defined(lane, request_queue[0].bits) : model.request_stable(lane, request_queue[0].bits)) begin
           request_ready = 1;
           request_hold  = 0;
         end
@@ -457,7 +489,8 @@ package rpb_core_model;
         end
       end
 
-      // Next packet, where a consumer marker never shares a cycle with a request.
+      // Next packet, where a consumer marker shares a cycle only with the
+      // request just ahead of it, and only where share_percent asks for it.
       // Selection is tracked in a flag: Verilator 5.046 misreads a handle taken
       // from pop_front() when it is compared with null in the same function.
       if (start_timer > 0) start_timer--;
@@ -474,6 +507,13 @@ package rpb_core_model;
           selected = 1;
           markers_sent++;
           request_ready = 0;
+        end
+        else if (share_percent > 0 && consumer_queue.size() != 0 && request_ready
+                 && requests_sent + 1 == consumer_queue[0].requests_before && int'($urandom_range(0, 99)) < share_percent) begin
+          current  = consumer_queue.pop_front();
+          selected = 1;
+          markers_sent++;
+          shared_markers++;
         end
         else if (start_pending && start_timer == 0 && !request_ready) begin
           current     = single(KIND_CONSUMER, start_marker, 0);
@@ -619,9 +659,21 @@ package rpb_core_model;
       int lowest;
       int target;
 
-      if (!consume || consumer_queue.size() != 0 || !consumer_known || !link_up) return;
-      if (!model.consumer_span(lane, picture, row, floor_low, floor_high)) return;
-      if (row != consumer_row || picture != (consumer_picture & 7)) return;
+      if (!consume || !consumer_known || !link_up) return;
+
+      // Fetches against the newest marker, which may still wait behind earlier reads
+      if (overlap_markers) begin
+        if (consumer_queue.size() >= 2) return;
+        picture    = consumer_picture & 7;
+        row        = consumer_row;
+        floor_low  = consumer_floor;
+        floor_high = consumer_floor;
+      end
+      else begin
+        if (consumer_queue.size() != 0) return;
+        if (!model.consumer_span(lane, picture, row, floor_low, floor_high)) return;
+        if (row != consumer_row || picture != (consumer_picture & 7)) return;
+      end
       lowest = row_ready(row - 1, picture);
       if (row_ready(row, picture) < lowest) lowest = row_ready(row, picture);
       if (row_ready(row + 1, picture) < lowest) lowest = row_ready(row + 1, picture);
@@ -629,7 +681,7 @@ package rpb_core_model;
 
       // Next position, once every row of the window is complete
       if (lowest >= width && fetches_in_position >= 4) begin
-        if (request_queue.size() != 0) return;
+        if (request_queue.size() != 0 && !overlap_markers) return;
         fetches_in_position = 0;
         if (consumer_row + 4 < height) begin
           consumer_marker(consumer_picture, consumer_row + 4, 0);
@@ -648,7 +700,14 @@ package rpb_core_model;
       target = lowest - floor_lag;
       if (target > width - fetch_width_high) target = width - fetch_width_high;
       if (target > consumer_floor) begin
+        if (overlap_markers) target = random_range(consumer_floor + 1, target);
         consumer_marker(consumer_picture, consumer_row, target);
+        return;
+      end
+
+      // Marker repeated behind the reads
+      if (overlap_markers && int'($urandom_range(0, 99)) < repeat_percent) begin
+        consumer_marker(consumer_picture, consumer_row, consumer_floor);
         return;
       end
 

@@ -54,7 +54,7 @@ package rpb_ref_model;
     int     requests_before;
     bit     eligible;
     longint eligible_edge;
-    bit     replaceable;
+    bit     followed;
   } consumer_t;
 
   typedef struct {
@@ -243,6 +243,11 @@ package rpb_ref_model;
     int latency_worst;
     int latency_count;
 
+    // Marker order cases seen
+    int markers_behind_reads;
+    int repeats_behind_reads;
+    int requests_behind_markers;
+
     function new();
       edges         = 0;
       failures      = 0;
@@ -253,6 +258,9 @@ package rpb_ref_model;
       error_words   = 0;
       latency_worst = 0;
       latency_count = 0;
+      markers_behind_reads    = 0;
+      repeats_behind_reads    = 0;
+      requests_behind_markers = 0;
       for (int lane = 0; lane < LANES; lane++) data_words[lane] = 0;
       reset_begin();
     endfunction
@@ -434,8 +442,10 @@ package rpb_ref_model;
       units[unit_key(producer[lane].picture, y, column)] = data;
     endfunction
 
-    // A marker that arrives while the one before it still waits replaces it,
-    // so the one before can no longer be counted on to take effect.
+    // Markers are kept in arrival order, and a request is checked against the
+    // newest one ahead of it. A marker replaces the newest one only when no
+    // request arrived between the two, and at one position the two are then
+    // kept as one entry. Any other marker takes effect after the newest.
     function void add_consumer(int lane, bit [63:0] data, bit maybe_lost);
       consumer_t entry;
       int        newest;
@@ -446,22 +456,22 @@ package rpb_ref_model;
       entry.requests_before = requests[lane];
       entry.eligible        = answered[lane] >= requests[lane];
       entry.eligible_edge   = edges;
-      entry.replaceable     = 0;
+      entry.followed        = 0;
       newest = consumers[lane].size() - 1;
+      if (!entry.eligible) markers_behind_reads++;
 
-      // Same position as the newest, which it replaces or repeats
+      // Same position as the newest and no request between
       if (newest >= 0 && consumers[lane][newest].row == entry.row && consumers[lane][newest].picture == entry.picture
-          && consumers[lane][newest].floor == entry.floor) begin
+          && consumers[lane][newest].floor == entry.floor && consumers[lane][newest].requests_before == entry.requests_before) begin
         if (!maybe_lost) consumers[lane][newest].maybe_lost = 0;
-        if (!consumers[lane][newest].eligible) begin
-          consumers[lane][newest].requests_before = entry.requests_before;
-          consumers[lane][newest].eligible        = entry.eligible;
-          consumers[lane][newest].eligible_edge   = edges;
-        end
         return;
       end
 
-      if (newest >= 0 && !consumers[lane][newest].eligible) consumers[lane][newest].replaceable = 1;
+      if (newest >= 0 && !consumers[lane][newest].eligible) begin
+        consumers[lane][newest].followed = 1;
+        if (consumers[lane][newest].row == entry.row && consumers[lane][newest].picture == entry.picture
+            && consumers[lane][newest].floor == entry.floor) repeats_behind_reads++;
+      end
       consumers[lane].push_back(entry);
     endfunction
 
@@ -477,12 +487,15 @@ package rpb_ref_model;
     // Consumer markers that may be in effect
     // ------------------------------------------------------------------------
 
-    // Drop every marker older than the newest one that is surely in effect
+    // Drop every marker older than the newest one that is surely in effect.
+    // A marker that another one followed while it waited is never taken as
+    // that one, so the hold of request_stable does not rest on the order in
+    // which waiting markers take effect.
     function void settle(int lane);
       int keep;
       keep = 0;
       for (int index = 0; index < consumers[lane].size(); index++)
-        if (!consumers[lane][index].maybe_lost && !consumers[lane][index].replaceable && consumers[lane][index].eligible
+        if (!consumers[lane][index].maybe_lost && !consumers[lane][index].followed && consumers[lane][index].eligible
             && edges - consumers[lane][index].eligible_edge >= SETTLE_CYCLES)
           keep = index;
       for (int index = 0; index < keep; index++) void'(consumers[lane].pop_front());
@@ -494,7 +507,8 @@ package rpb_ref_model;
       return a.y0 == b.y0 && a.x0 == b.x0 && a.y1 == b.y1 && a.x1 == b.x1 && picture_a == picture_b;
     endfunction
 
-    // The answer is the same whichever marker is in effect when the request is checked
+    // One answer under every marker that may be in effect, which the
+    // generators wait for unless told to overlap markers and reads
     function bit request_stable(int lane, bit [23:0] bits);
       outcome_t first;
       outcome_t other;
@@ -508,6 +522,16 @@ package rpb_ref_model;
         if (!start_in_reach(other.y0, other.x0, consumers[lane][index].row, consumers[lane][index].floor)) return 0;
       end
       return 1;
+    endfunction
+
+    // Newest marker ahead of the request, surely taken by the lane
+    function bit request_defined(int lane, bit [23:0] bits);
+      int       newest;
+      outcome_t outcome;
+      newest = consumers[lane].size() - 1;
+      if (newest < 0 || consumers[lane][newest].maybe_lost) return 0;
+      outcome = resolve_request(bits, consumers[lane][newest].row, consumers[lane][newest].floor, width, height);
+      return start_in_reach(outcome.y0, outcome.x0, consumers[lane][newest].row, consumers[lane][newest].floor);
     endfunction
 
     // Span of the markers that may be in effect, one position or none
@@ -536,21 +560,24 @@ package rpb_ref_model;
     // ------------------------------------------------------------------------
 
     function void request(int lane, bit [23:0] bits, bit probe, longint sample_edges);
-      answer_t  answer;
-      outcome_t outcome;
+      answer_t   answer;
+      outcome_t  outcome;
+      consumer_t marker;
       if (sample_window(lane) != SAMPLE_NORMAL) begin
         fail($sformatf("bench: lane %0d sent a request while its inbound side may be in reset", lane));
         return;
       end
-      if (!request_stable(lane, bits)) begin
-        fail($sformatf("bench: lane %0d request %h has an answer that depends on marker timing", lane, bits));
+      if (!request_defined(lane, bits)) begin
+        fail($sformatf("bench: lane %0d request %h has no consumer marker that surely reached the lane ahead of it", lane, bits));
         return;
       end
       request_taken[lane]++;
-      outcome          = resolve_request(bits, consumers[lane][0].row, consumers[lane][0].floor, width, height);
+      marker           = consumers[lane][consumers[lane].size() - 1];
+      if (!marker.eligible) requests_behind_markers++;
+      outcome          = resolve_request(bits, marker.row, marker.floor, width, height);
       answer.tag       = int'(bits[3:0]);
       answer.err       = !outcome.in_window;
-      answer.picture   = consumers[lane][0].picture;
+      answer.picture   = marker.picture;
       answer.y0        = outcome.y0;
       answer.x0        = outcome.x0;
       answer.y1        = outcome.y1;

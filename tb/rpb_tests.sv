@@ -979,8 +979,8 @@ module rpb_tests (
 
   // ==========================================================================
   // Run order: consumer marker behind requests, progress behind a busy bank,
-  // units and reads ahead of a core's row, the ring wrap, picture order and
-  // the producers' turns at a bank
+  // units and reads ahead of a core's row, the ring wrap, picture order, the
+  // producers' turns at a bank and consumer markers in arrival order
   // ==========================================================================
 
   // Core 2 queues a 5x5 read behind a burst, then raises its floor past the
@@ -1297,6 +1297,9 @@ module rpb_tests (
     order_rows_behind();
     apply_reset(16);
     order_bank_turns();
+    apply_reset(16);
+    marker_order_directed();
+    marker_order_traffic();
   endtask
 
   // ==========================================================================
@@ -1392,6 +1395,167 @@ module rpb_tests (
   endtask
 
   // ==========================================================================
+  // Run marker_order: consumer markers that follow waiting markers, with
+  // requests between them
+  // ==========================================================================
+
+  // The lane's next requests (r), consumer markers (m) or both in one cycle
+  // (b), in the order given, on consecutive rx_fclk edges
+  task automatic expect_back_to_back(int lane, string kinds);
+    int waited;
+    bit request;
+    bit marker;
+    waited = 0;
+    while (cores[lane].traced.size() < kinds.len() && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (cores[lane].traced.size() != kinds.len()) begin
+      fail($sformatf("bench: core %0d sent %0d of its %0d requests and markers", lane, cores[lane].traced.size(), kinds.len()));
+      return;
+    end
+    foreach (cores[lane].traced[index]) begin
+      request = kinds[index] == "r" || kinds[index] == "b";
+      marker  = kinds[index] == "m" || kinds[index] == "b";
+      if (cores[lane].traced[index].request != request || cores[lane].traced[index].marker != marker
+          || cores[lane].traced[index].rx_edge != cores[lane].traced[0].rx_edge + index)
+        fail($sformatf("bench: core %0d sent item %0d of %s at rx_fclk edge %0d (request %0d marker %0d), not on the edge after the one before",
+                       lane, index, kinds, cores[lane].traced[index].rx_edge - cores[lane].traced[0].rx_edge,
+                       cores[lane].traced[index].request, cores[lane].traced[index].marker));
+    end
+    cores[lane].traced.delete();
+  endtask
+
+  // The model's answer for a tag still due, as the case states it
+  task automatic expect_model_answer(int lane, int tag, bit err, int picture, int x0, int x1);
+    int found;
+    found = -1;
+    foreach (block_model.answers[lane][index])
+      if (block_model.answers[lane][index].tag == tag) found = index;
+    if (found < 0) begin
+      fail($sformatf("bench: lane %0d has no answer due for tag %0d", lane, tag));
+      return;
+    end
+    if (block_model.answers[lane][found].err != err
+        || (!err && (block_model.answers[lane][found].picture != (picture & 7) || block_model.answers[lane][found].x0 != x0
+                     || block_model.answers[lane][found].x1 != x1)))
+      fail($sformatf("bench: lane %0d tag %0d expected as err %0d picture %0d columns %0d..%0d, the model has err %0d picture %0d columns %0d..%0d",
+                     lane, tag, err, picture & 7, x0, x1, block_model.answers[lane][found].err, block_model.answers[lane][found].picture,
+                     block_model.answers[lane][found].x0, block_model.answers[lane][found].x1));
+  endtask
+
+  // Core 0 on picture 6 reads 8x8 units, moves to picture 7, reads 4x4 units
+  // of picture 7 and repeats the marker, all on consecutive rx_fclk edges.
+  // The 4x4 read is checked against picture 7 and waits for its units.
+  // Then the floor rises to 4 and 5 with a read of columns 12 to 19 between,
+  // and to 6 in the cycle of a read from column 5, which counts as earlier,
+  // while column 21 waits to overwrite the slots of column 5.
+  task automatic marker_order_directed();
+    int rows   [4] = '{0, 1, 2, 3};
+    int floors [4] = '{0, 0, 0, 0};
+    int picture;
+    picture = 6;
+    bring_up(64, 1, 4, 4, picture, rows, floors);
+    cores[0].producer_marker(picture, 0, 0);
+    cores[0].columns(0, 7);
+    wait_quiet(10000);
+
+    // Marker repeated behind a read of the next picture
+    cores[0].overlap_markers = 1;
+    cores[0].tracing         = 1;
+    cores[0].next_tag        = 1;
+    cores[0].fetch(0, 0, 8, 8);
+    cores[0].consumer_marker(picture + 1, 0, 0);
+    cores[0].fetch(0, 0, 4, 4);
+    cores[0].consumer_marker(picture + 1, 0, 0);
+    expect_back_to_back(0, "rmrm");
+    expect_model_answer(0, 2, 0, picture + 1, 0, 3);
+    for (int lane = 1; lane < 4; lane++) cores[lane].consumer_marker(picture + 1, lane, 0);
+    cycles(100);
+    cores[0].producer_marker(picture + 1, 0, 0);
+    cores[0].columns(0, 3);
+    wait_quiet(10000);
+
+    // Floor raised twice with a read between that only the first floor admits
+    cores[0].fetch(0, 0, 8, 8);
+    cores[0].consumer_marker(picture + 1, 0, 4);
+    cores[0].fetch(0, 12, 8, 8);
+    cores[0].consumer_marker(picture + 1, 0, 5);
+    expect_back_to_back(0, "rmrm");
+    expect_model_answer(0, 4, 0, picture + 1, 12, 19);
+    cycles(100);
+    cores[0].columns(4, 19);
+    wait_quiet(10000);
+
+    // Floor raised in the cycle of a read that the new floor would refuse
+    cores[0].columns(20, 21);
+    wait_stall(0, "column 21 waiting for floor 6");
+    cores[0].share_percent = 100;
+    cores[0].fetch(0, 5, 8, 8);
+    cores[0].consumer_marker(picture + 1, 0, 6);
+    expect_back_to_back(0, "b");
+    expect_model_answer(0, 5, 0, picture + 1, 5, 12);
+    wait_quiet(10000);
+    cores[0].share_percent   = 0;
+    cores[0].tracing         = 0;
+    cores[0].overlap_markers = 0;
+  endtask
+
+  // Every core raises or repeats its marker while its reads are outstanding,
+  // sends reads that only the newest marker admits, and shares a cycle
+  // between a marker and the request just ahead of it. Each round starts
+  // from a reset with new rx phases.
+  task automatic marker_order_traffic();
+    int rows     [4] = '{0, 1, 2, 3};
+    int floors   [4] = '{0, 0, 0, 0};
+    int widths   [2] = '{32, 24};
+    int units    [2] = '{4, 2};
+    int requests [2] = '{4, 3};
+    int pictures [2] = '{3, 2};
+    int markers;
+    int repeats;
+    int behind;
+    int shared;
+    markers = block_model.markers_behind_reads;
+    repeats = block_model.repeats_behind_reads;
+    behind  = block_model.requests_behind_markers;
+    for (int round = 0; round < 2; round++) begin
+      reset_assert();
+      set_random_phases();
+      repeat (MIN_RESET_CYCLES) @(posedge core_clk);
+      reset_release();
+      bring_up(widths[round], 4, units[round], requests[round], round, rows, floors);
+      traffic_settings(5 * round, 10, 25, 1, 8);
+      foreach (cores[lane]) begin
+        cores[lane].overlap_markers = 1;
+        cores[lane].repeat_percent  = 20;
+        cores[lane].share_percent   = 30;
+        cores[lane].start_producing(round, pictures[round], round);
+        cores[lane].start_consuming(pictures[round], 3);
+      end
+      wait_quiet(30000);
+    end
+    foreach (cores[lane]) cores[lane].overlap_markers = 0;
+
+    // Cases seen in the random rounds
+    markers = block_model.markers_behind_reads - markers;
+    repeats = block_model.repeats_behind_reads - repeats;
+    behind  = block_model.requests_behind_markers - behind;
+    shared  = 0;
+    foreach (cores[lane]) shared += cores[lane].shared_markers;
+    note($sformatf("%0d markers behind reads, %0d of them repeats after requests, %0d requests behind a waiting marker, %0d markers sharing a request's cycle",
+                   markers, repeats, behind, shared));
+    if (repeats < 100 || behind < 500 || shared < 20) fail("bench: too few markers overlapped with reads");
+  endtask
+
+  task automatic test_marker_order();
+    set_random_phases();
+    start_run(20);
+    marker_order_directed();
+    marker_order_traffic();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1400,6 +1564,8 @@ module rpb_tests (
     case (name)
       "latency":                                      return 20000;
       "traffic", "errors", "eb_wrap", "startup":      return 40000;
+      "marker_order":                                 return 40000;
+      "order":                                        return 100000;
       "workload", "deadlock", "picture":              return 50000;
       default:                                        return 80000;
     endcase
@@ -1419,6 +1585,7 @@ module rpb_tests (
       "order":    test_order();
       "deadlock": test_deadlock();
       "picture":  test_picture();
+      "marker_order": test_marker_order();
       default:    fail($sformatf("bench: no run named %s", test_name));
     endcase
   endtask
