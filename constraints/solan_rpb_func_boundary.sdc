@@ -103,6 +103,22 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # ============================================================================
+# Crossings between core_clk and rx_fclk
+# ============================================================================
+
+# As in the block's functional SDC. The Gray write pointer, the write-side
+# ready flag and the elastic-buffer words cross from rx_fclk to core_clk.
+# The bound keeps the bits of one pointer within 800 ps of each other, under
+# one rx_fclk period, so the synchronizer never takes two steps at once, and
+# the words that the pointer qualifies settle under it too. Hold has no
+# meaning between asynchronous clocks.
+foreach lane $lanes {
+  set_max_delay 800 -ignore_clock_latency \
+    -from [get_clocks rx_fclk$lane] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks rx_fclk$lane] -to [get_clocks core_clk]
+}
+
+# ============================================================================
 # Reset into the rx_fclk domains
 # ============================================================================
 

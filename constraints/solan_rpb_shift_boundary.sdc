@@ -63,3 +63,23 @@ set_input_delay -clock scan_clk -min $scan_insertion $inputs
 set outputs [get_ports {scan_out* out*}]
 set_output_delay -clock scan_clk -max [expr {500 - $scan_insertion}] $outputs
 set_output_delay -clock scan_clk -min [expr {-$scan_insertion}] $outputs
+
+# ============================================================================
+# Functional crossings
+# ============================================================================
+
+# As in the block's shift SDC. An SDFH flop loads SI while SE is high, so no
+# functional D path carries data in shift, and no chain runs from an rx_fclk
+# register into a core_clk register. The kit's SDFH keeps its hold arc on D
+# whatever SE is, so the functional crossings from the rx_fclk registers into
+# core_clk, whose trees differ by some 250 ps of insertion under scan_clk,
+# are taken out of the hold check by name. These are the block's own cells,
+# so this holds only where the routed netlist is timed.
+set rx_registers [get_cells {g_lane*.u_elastic_buffer/write_pointer*
+                             g_lane*.u_elastic_buffer/write_index*
+                             g_lane*.u_elastic_buffer/g_entry*.entry*
+                             g_lane*.u_rx_port/reset_sync/rst_n_out*}]
+set core_registers [get_cells {g_lane*.u_elastic_buffer/pointer_sync/first_stage*
+                               g_lane*.u_elastic_buffer/ready_sync/first_stage*
+                               g_lane*.u_elastic_buffer/read_entry*}]
+set_false_path -hold -from $rx_registers -to $core_registers

@@ -102,14 +102,34 @@ views-check: views
 	VIEWS_BUILD=$(VIEWS_BUILD) openroad -no_init -exit flow/scripts/views_compare.tcl \
 	  > $(VIEWS_LOGS)/compare.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL) |^  " $(VIEWS_LOGS)/compare.log || { tail -n 20 $(VIEWS_LOGS)/compare.log; status=1; }; \
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory -f flow/views.mk VIEWS_BUILD=$(VIEWS_BUILD) VIEWS_FINAL=$(VIEWS_FINAL) \
+	    views-modes-$$corner & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	exit $$status
 
 views-timing-%:
 	$(call views_step,flat_$*,$(call VIEWS_FLAT_INPUTS,$(call corner_label,$*)),VIEWS_CORNER=$* VIEWS_SUBJECT=flat $(VIEWS_OPENROAD) flow/scripts/views_timing.tcl,$(VIEWS_BUILD)/check/figures_flat_$(call corner_label,$*).txt)
 	$(call views_step,model_$*,$(call VIEWS_MODEL_INPUTS,$(call corner_label,$*)),VIEWS_CORNER=$* VIEWS_SUBJECT=model $(VIEWS_OPENROAD) flow/scripts/views_timing.tcl,$(VIEWS_BUILD)/check/figures_model_$(call corner_label,$*).txt)
 
-# The committed LEF, Liberty and pin file change only through make views.
+# The routed block under each mode's hand-off SDC, with the block's OCV
+# derates, so that the SDCs are seen to carry the block's exceptions. It
+# always runs, and fails on any negative setup or hold slack.
+views-modes-%:
+	@status=0; \
+	for mode in func shift; do \
+	  VIEWS_CORNER=$* VIEWS_MODE=$$mode $(VIEWS_OPENROAD) flow/scripts/views_modes.tcl \
+	    > $(VIEWS_LOGS)/modes_$${mode}_$(call corner_label,$*).log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) " $(VIEWS_LOGS)/modes_$${mode}_$(call corner_label,$*).log || \
+	    { tail -n 20 $(VIEWS_LOGS)/modes_$${mode}_$(call corner_label,$*).log; status=1; }; \
+	  grep -q "^PASS " $(VIEWS_LOGS)/modes_$${mode}_$(call corner_label,$*).log || status=1; \
+	done; \
+	exit $$status
+
+# The committed LEF, Liberty, pin file and spare map change only through
+# make views-update.
 views-update: views
 	mkdir -p $(VIEWS_COMMIT)
 	cp $(VIEWS_BUILD)/solan_rpb.lef $(VIEWS_BUILD)/solan_rpb_ss.lib $(VIEWS_BUILD)/solan_rpb_ff.lib \
-	   $(VIEWS_BUILD)/solan_rpb.pins $(VIEWS_COMMIT)/
+	   $(VIEWS_BUILD)/solan_rpb.pins $(VIEWS_BUILD)/solan_rpb_spares.txt $(VIEWS_COMMIT)/
