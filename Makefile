@@ -31,25 +31,23 @@ gray-pointer:
 include flow/flow.mk
 
 # ============================================================================
+# Spare cells on the routed layout
+# ============================================================================
+
+include flow/spares.mk
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
+# The views are written from the final database with the spares.
+VIEWS_FINAL := $(SPARE_RESULTS)/6_final
+
 include flow/views.mk
 
-views: route
+views: spares-gds
 
-# ============================================================================
-# Release 1.1: the odd parity ECO on the release 1.0 layout
-# ============================================================================
-
-include eco/eco.mk
-
-# ============================================================================
-# Release 1.2: spare cells on the release 1.1 layout
-# ============================================================================
-
-include eco/spares.mk
-include eco/layers.mk
+views-update: spare-map
 
 # ============================================================================
 # Constraints on the placed database
@@ -62,7 +60,7 @@ early: place
 # Continuous integration
 # ============================================================================
 
-test: function eco-function spares-function xcheck gray-pointer flow-ci early
+test: function xcheck gray-pointer flow-ci early
 
 # ============================================================================
 # Sign-off: the flow to GDS, the command, then the project's own checks
@@ -70,24 +68,19 @@ test: function eco-function spares-function xcheck gray-pointer flow-ci early
 
 # Every part runs whatever an earlier one found, and the target fails if any
 # of them failed. The command's figures go to runs/signoff.csv. The views
-# come first, since the command holds the committed ones to them. The
-# release 1.1 ECO and the release 1.2 spares are laid out beside the 1.0
-# sign-off, and each release is signed off after it in turn.
-FLOW_FINAL := $(FLOW_RESULTS)/6_final
+# come first, since the command holds the committed ones to them. The scan
+# chains are those of the flow, since the spare flops join none.
+SIGNOFF_FINAL := $(SPARE_RESULTS)/6_final
 
-signoff: route
+signoff: spares-gds
 	@status=0; \
-	$(MAKE) --no-print-directory eco-synth eco-gds spares-gds > build/eco_layout.log 2>&1 & layout=$$!; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views spare-map || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
-	checks/run.sh $(FLOW_FINAL).odb $(FLOW_FINAL).spef || status=1; \
-	tests/cases/scan_shift/run.sh $(FLOW_FINAL).v $(FLOW_REPORTS)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory spares-check || status=1; \
+	checks/run.sh $(SIGNOFF_FINAL).odb $(SIGNOFF_FINAL).spef || status=1; \
+	tests/cases/scan_shift/run.sh $(SIGNOFF_FINAL).v $(FLOW_REPORTS)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
-	wait $$layout || status=1; \
-	cat build/eco_layout.log; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory spares-signoff || status=1; \
 	exit $$status
 
 # The committed feed points change only through their generator.

@@ -1,5 +1,5 @@
 # ============================================================================
-# settings_spares.tcl    Spare cell plan of release 1.2
+# settings_spares.tcl    Spare cell plan
 # ============================================================================
 
 # ============================================================================
@@ -44,7 +44,7 @@ set spares(detour)           6.0
 # cut, one M2 pitch
 set spares(clearance)        0.036
 
-# Largest move of a setup, hold or lane figure from release 1.1, in ps
+# Largest move of a setup, hold or lane figure by the spares, in ps
 set spares(timing_drift)     1.0
 
 # ============================================================================
@@ -63,16 +63,16 @@ set spares(timing_drift)     1.0
 # (runs E4 to E6) put the flops one buffer and the wire after their leaf's
 # registers, up to 350.9 ps at SS, over the tree's insertion and skew
 # targets. A net takes spares only with headroom:
-# - its worst clock slew at SS on the 1.1 parasitics at most 47 ps, the
+# - its worst clock slew at SS on the routed parasitics at most 47 ps, the
 #   bound at which the tree builder gives a clock gate its stronger cell
 #   (Design Specification, section 8.1), about 33 ps at TT against the
 #   60 ps limit;
 # - at most 30 clock pins on a leaf, the tree's cluster size, and at most
 #   11 loads on a level net, the tree's 8 and three spare buffers;
 # - setup slack after the registers below it and hold slack into them at
-#   least 3 ps above release 1.1's worst setup and hold, so that the ps by
-#   which the added load and the new route move their clock leave the worst
-#   figures where they are. In run E7, with 5 ps, only 17 of 128 level nets
+#   least 3 ps above the worst setup and hold before the spares, so that
+#   the ps by which the added load and the new route move their clock
+#   leave the worst figures where they are. In run E7, with 5 ps, only 17 of 128 level nets
 #   qualified and groups lay up to 157 um from their net; its new routes
 #   moved 1,830 registers, all but 65 by at most 3 ps at SS and all but 16
 #   at FF.

@@ -1,12 +1,12 @@
 # ============================================================================
-# eco_spares.tcl         Spare cell groups on the release 1.1 layout
+# eco_spares.tcl         Spare cell groups on the routed layout
 # ============================================================================
 
 set start [clock seconds]
 source flow/scripts/load_corners.tcl
 source flow/settings_spares.tcl
 
-# The stage starts from the release 1.1 final database and writes beside it.
+# The stage starts from the flow's final database and writes beside it.
 set results $::env(SPARE_START)
 load_corners 6_final.odb 1
 
@@ -51,7 +51,7 @@ foreach scene $corners {
 set before [timing_figures before]
 
 # ============================================================================
-# Cell mix of release 1.1
+# Cell mix of the routed layout
 # ============================================================================
 
 # Logic cells by function, drive and flavour, from which the group's mix
@@ -151,7 +151,7 @@ utl::info FLW 403 "[llength $groups] spare groups in [llength $regions] regions.
 # ============================================================================
 
 # A run is a stretch of one row covered by abutting fill and decap cells.
-# Spares go only on runs, so no placed cell of 1.1 moves.
+# Spares go only on runs, so no placed cell moves.
 set fill_masters {}
 foreach name $route(fill_cells) {
   dict set fill_masters $name 1
@@ -309,8 +309,8 @@ proc registers_below {net} {
   return $found
 }
 
-# Headroom from the 1.1 parasitics, against the worst setup and hold of
-# release 1.1: worst slew at the net's pins, and setup slack after the
+# Headroom from the routed parasitics, against the worst setup and hold
+# before the spares: worst slew at the net's pins, and setup slack after the
 # registers below it and hold slack into them, both corners.
 set worst_setup [tcl::mathfunc::min {*}[lmap {late early} $before {set late}]]
 set worst_hold  [tcl::mathfunc::min {*}[lmap {late early} $before {set early}]]
@@ -661,7 +661,7 @@ foreach group [concat $groups $buffer_groups] {
 utl::info FLW 406 "[llength $placed] spare and tie cells placed and [llength $removed] fill cells taken out.\
   $under cells lie under or beside another net's wire."
 
-# Nets of 1.1 with a wire or cut within the clearance of a spare, which the
+# Routed nets with a wire or cut within the clearance of a spare, which the
 # router may move to reach the spare's pins
 set neighbours {}
 foreach entry $placed {
@@ -677,7 +677,7 @@ foreach entry $placed {
     }
   }
 }
-utl::info FLW 413 "[dict size $neighbours] nets of release 1.1 lie within the clearance of a spare."
+utl::info FLW 413 "[dict size $neighbours] routed nets lie within the clearance of a spare."
 
 # ============================================================================
 # Ties
@@ -929,7 +929,7 @@ puts $plan [format "fill cells placed       %8d" $added_fill]
 
 # Clock of each group's flops: the leaf or level net, the distance from the
 # group's point to its nearest pin, the net's pins with the spares, and its
-# headroom on 1.1
+# headroom before the spares
 puts $plan ""
 puts $plan [format "%-6s %-8s %-16s %9s %-7s %6s %11s %11s %11s" group region net distance clock pins \
   "slew SS" "setup" "hold"]

@@ -8,7 +8,7 @@ root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/xcheck}
 mkdir -p "$build" || exit 1
 
-# RTL list from the design description, by default that of release 1.0
+# RTL list from the design description
 design=${DESIGN_JSON:-design.json}
 rtl=$(cd "$root" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
 [ -n "$rtl" ] || { echo "XCHECK FAIL no RTL files in $design"; exit 1; }

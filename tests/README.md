@@ -17,7 +17,7 @@ reads.
 |---|---|---|
 | tests/cases/gray_pointer | gray-pointer (part of make test) | the elastic buffer RTL at every depth 6 to 12 |
 | tests/cases/xcheck | xcheck (part of make test and make signoff) | the RTL and the SRAM's simulation model |
-| tests/cases/scan_shift | run by make signoff for each release | the routed netlist and the scan chain report; spare flops, named spare_<group>_sdfh_<index>, must be on no chain |
+| tests/cases/scan_shift | run by make signoff | the routed netlist and the scan chain report; spare flops, named spare_<group>_sdfh_<index>, must be on no chain |
 
 The module bench of the sign-off function check sits in tb/, and the
 SRAM's simulation model in sim/.
