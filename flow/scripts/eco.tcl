@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl                Hold and slew ECO on the routed layout
+# eco.tcl                Setup, hold and slew ECO on the routed layout
 # ============================================================================
 
 set start [clock seconds]
@@ -43,6 +43,7 @@ foreach layer {M8 M9} {
 }
 define_process_corner -ext_model_index 0 X
 set resized    {}
+set swapped    {}
 set hold_cells 0
 set slew_cells 0
 
@@ -189,6 +190,45 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
       }
     }
     utl::info FLW 146 "Clock gates: [llength $resized] resized."
+  }
+
+  # ============================================================================
+  # Setup
+  # ============================================================================
+
+  # Every LVT cell on a path short of the setup margin at SS takes its SLVT
+  # twin, which has the same footprint and pins, so that its wires stay as
+  # they are. In run E9 after detailed routing one writer path missed by
+  # 6.1 ps, with its launch register 51 ps later in the tree than its
+  # capture register. The margin covers the difference from sign-off's
+  # extraction, and hold below is read with the swaps in place.
+  set setup_margin 3.0
+  set setup_passes 3
+  for {set pass 1} {$pass <= $setup_passes} {incr pass} {
+    set short [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+                 -group_path_count 1000 -endpoint_path_count 1]
+    set count [llength $swapped]
+    foreach path $short {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set twin [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+        set twin_master [[ord::get_db] findMaster $twin]
+        if {$twin eq [[$inst getMaster] getName] || $twin_master eq "NULL" || [$inst isDoNotTouch]} {
+          continue
+        }
+        $inst swapMaster $twin_master
+        lappend swapped $inst
+      }
+    }
+    utl::info FLW 149 [format "Setup pass %d: %d endpoints below %.1f ps at SS, %d cells to SLVT, worst now %.1f ps." \
+      $pass [llength $short] $setup_margin [expr {[llength $swapped] - $count}] [sta::worst_slack -max -scene slow]]
+    if {[llength $short] == 0 || [llength $swapped] == $count} {
+      break
+    }
   }
 
   # Each endpoint short of its margin at either corner gets a chain of
@@ -404,4 +444,4 @@ foreach scene $corners {
 }
 
 report_eco after
-utl::info FLW 138 "ECO: $hold_cells hold and $slew_cells slew cells added, [expr {[clock seconds] - $start}] s in all."
+utl::info FLW 138 "ECO: $hold_cells hold and $slew_cells slew cells added, [llength $swapped] cells to SLVT, [expr {[clock seconds] - $start}] s in all."
