@@ -150,8 +150,8 @@ detail-route: global-route
 fill: detail-route
 	$(call flow_stage,5_3_fill,$(FILL_INPUTS),$(FLOW_OPENROAD) flow/scripts/fill.tcl,$(FLOW_RESULTS)/5_3_fill.odb)
 
-# The routed layout's last hold, slew and clock slew misses are mended on
-# the database itself, with only the changed nets routed again.
+# The routed layout's last setup, hold, slew and clock slew misses are
+# mended on the database itself, with only the changed nets routed again.
 eco: fill
 	$(call flow_stage,5_4_eco,$(ECO_INPUTS),$(FLOW_OPENROAD) flow/scripts/eco.tcl,$(FLOW_RESULTS)/5_4_eco.odb)
 
