@@ -4,7 +4,7 @@
 
 SHELL          := /bin/bash
 .SHELLFLAGS    := -eu -o pipefail -c
-THREADS        ?= 8
+THREADS        ?= 12
 SIGNOFF_CONFIG := signoff/solan_rpb.toml
 
 .PHONY: all test function early model signoff power-sources clean

@@ -3,7 +3,7 @@
 # ============================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
-FLOW_THREADS  := 8
+FLOW_THREADS  := 12
 FLOW_BUILD    ?= build/flow
 FLOW_RESULTS  := $(FLOW_BUILD)/results/asap7/solan_rpb/base
 FLOW_REPORTS  := $(FLOW_BUILD)/reports/asap7/solan_rpb/base

@@ -31,10 +31,13 @@ set flow(dont_use)     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 # Floorplan
 # ============================================================================
 
+# The die was sized at RTL freeze (commit f09845f), where cells, scan flops
+# and macros filled 52% of its core, and stays fixed since, as the pin file
+# and the cores beside the south edge depend on it.
 set floorplan(utilization)   0.52
 set floorplan(aspect)        2.0
+set floorplan(die)           {358.56 179.28}
 set floorplan(margin)        2.16
-set floorplan(height_step)   0.54
 set floorplan(site)          asap7sc7p5t
 set floorplan(macro)         fakeram7_256x256
 set floorplan(pairs)         4

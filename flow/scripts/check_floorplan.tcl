@@ -37,6 +37,7 @@ proc check {name pass detail} {
 # The plan's floorplan and the specification's top signal layer
 set target(utilization)   0.52
 set target(aspect)        2.0
+set target(die)           {358.56 179.28}
 set target(banks)         8
 set target(channel)       16.0
 set target(row_width)     330.0
@@ -57,15 +58,21 @@ set height [um [$die dy]]
 check "outline 2:1, long edge south" [expr {abs($width - $target(aspect) * $height) < 0.001}] \
   [format "die %.3f x %.3f um" $width $height]
 
+# The outline was sized at RTL freeze for the target utilization and stays
+# fixed, so the cells that later changes add raise the start above it. The
+# start is reported, and the outline is held to the frozen one.
+lassign $target(die) frozen_width frozen_height
+check "outline fixed at RTL freeze" \
+  [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] \
+  [format "die %.3f x %.3f um, frozen %.3f x %.3f um" $width $height $frozen_width $frozen_height]
+
 set start [odb::dbDoubleProperty_find $block floorplan_utilization]
 set start [expr {$start eq "NULL" ? 0 : [$start getValue]}]
 check "flow utilization setting" [expr {$floorplan(utilization) == $target(utilization)}] \
   "settings $floorplan(utilization), target $target(utilization)"
-# The outline grows in steps of about a point, so the start may fall up to
-# 1.5 points short of the target, never above it.
-check "starting utilization" \
-  [expr {$start <= $target(utilization) && $start > $target(utilization) - 0.015}] \
-  [format "%.1f %% of the core, cells and macros" [expr {100 * $start}]]
+check "starting utilization" note \
+  [format "%.1f %% of the core, cells and macros, against the %.0f %% at which the outline was sized" \
+    [expr {100 * $start}] [expr {100 * $target(utilization)}]]
 
 set area 0.0
 foreach inst [$block getInsts] {

@@ -25,25 +25,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The die is 2:1 with the long edge south. The core keeps the margin on
-# three sides, and its top edge lies on a multiple of 2.16 um (eight rows),
-# where the macros' M4 pins fall on M4 tracks. The die grows in steps until
-# cells and macros fill no more than the target utilization.
-set margin  $floorplan(margin)
-set step    $floorplan(height_step)
-set target  [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set height  [expr {$step * floor(sqrt($target / $floorplan(aspect)) / $step)}]
-while 1 {
-  set width       [expr {$floorplan(aspect) * $height}]
-  set core_top    [expr {2.16 * floor(($height - $margin) / 2.16 + 1e-6)}]
-  set core_width  [expr {$width - 2 * $margin}]
-  set core_height [expr {$core_top - $margin}]
-  set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-  if {$utilization <= $floorplan(utilization)} {
-    break
-  }
-  set height [expr {$height + $step}]
-}
+# The die is the one fixed at RTL freeze, 2:1 with the long edge south. The
+# core keeps the margin on three sides, and its top edge lies on a multiple
+# of 2.16 um (eight rows), where the macros' M4 pins fall on M4 tracks.
+set margin      $floorplan(margin)
+lassign $floorplan(die) width height
+set core_top    [expr {2.16 * floor(($height - $margin) / 2.16 + 1e-6)}]
+set core_width  [expr {$width - 2 * $margin}]
+set core_height [expr {$core_top - $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $width $height] \
