@@ -59,13 +59,13 @@ report_checks -path_delay max -group_path_count 3 -format end > $report
 report_checks -path_delay min -group_path_count 3 -format end >> $report
 report_checks -path_delay min -fields {slew cap} -digits 2 >> $report
 
-set setup [expr {[sta::worst_slack -max] * 1e12}]
-set hold  [expr {[sta::worst_slack -min] * 1e12}]
+set setup_slack [expr {[sta::worst_slack -max] * 1e12}]
+set hold_slack  [expr {[sta::worst_slack -min] * 1e12}]
 set late  [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 set early [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
+set verdict [expr {$setup_slack >= 0 && $hold_slack >= 0 ? "PASS" : "FAIL"}]
 set line [format "%s %s %s: setup %+.2f ps (%d endpoints below 0), hold %+.2f ps (%d below 0), %s" \
-  $verdict $mode [string toupper $label] $setup $late $hold $early [file tail $sdc]]
+  $verdict $mode [string toupper $label] $setup_slack $late $hold_slack $early [file tail $sdc]]
 set file [open $out_dir/modes_${mode}_$label.txt w]
 puts $file $line
 close $file
