@@ -59,8 +59,8 @@ report_checks -path_delay max -group_path_count 3 -format end > $report
 report_checks -path_delay min -group_path_count 3 -format end >> $report
 report_checks -path_delay min -fields {slew cap} -digits 2 >> $report
 
-set setup_slack [expr {[sta::worst_slack -max] * 1e12}]
-set hold_slack  [expr {[sta::worst_slack -min] * 1e12}]
+set setup_slack [sta::worst_slack -max]
+set hold_slack  [sta::worst_slack -min]
 set late  [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 set early [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 set verdict [expr {$setup_slack >= 0 && $hold_slack >= 0 ? "PASS" : "FAIL"}]
