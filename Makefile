@@ -68,14 +68,24 @@ test: function xcheck gray-pointer flow-ci early
 
 # Every part runs whatever an earlier one found, and the target fails if any
 # of them failed. The command's figures go to runs/signoff.csv. The views
-# come first, since the command holds the committed ones to them. The scan
-# chains are those of the flow, since the spare flops join none.
+# come first, since the command holds the committed ones to them. The own
+# checks run beside the command. The scan chains are those of the flow,
+# since the spare flops join none.
 SIGNOFF_FINAL := $(SPARE_RESULTS)/6_final
+
+.PHONY: signoff-checks
 
 signoff: spares-gds
 	@status=0; \
 	$(MAKE) --no-print-directory views spare-map || status=1; \
+	$(MAKE) --no-print-directory signoff-checks > build/signoff_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff_checks.log; \
+	exit $$status
+
+signoff-checks: spares-gds
+	@status=0; \
 	$(MAKE) --no-print-directory spares-check || status=1; \
 	checks/run.sh $(SIGNOFF_FINAL).odb $(SIGNOFF_FINAL).spef || status=1; \
 	tests/cases/scan_shift/run.sh $(SIGNOFF_FINAL).v $(FLOW_REPORTS)/scan_chains.txt || status=1; \
