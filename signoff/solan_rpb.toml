@@ -110,7 +110,7 @@ reason = "outbound launch flops, timed against their forwarded clock at the pins
 # ============================================================================
 
 # The spare stage adds 38 spare groups to the routed layout, each of 16
-# spares and 2 tie cells, on sites that fill and decap cells held, and 34
+# spares and 2 tie cells, on sites that fill and decap cells held, and 36
 # group clock buffers. The check leaves fill out of the comparison. It
 # accepts the unconnected spare gates in logic and clock_tree, but counts
 # each spare flop there as an added register and an added sink of the
@@ -122,16 +122,16 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "l
 except = ["spare_g*_sdfh_*", "spare_g*_clkbuf_*"]
 reason = "the spare stage adds spare cells with tied inputs and open outputs to the routed layout; the spare flops (spare_g*_sdfh_*) are registers of no function on the core_clk tree, with D, SI and SE tied low, on a free-running leaf or behind their group's clock buffer (spare_g*_clkbuf_*), which hangs on a level net of the tree as one more free buffer, until a metal-only change uses them"
 
-# The edit's own bounds, from the stage's plan report in run E9: 718 cells
-# added (38 groups of 16 spares and 2 ties, and 34 group clock buffers),
-# none of the routed layout removed, moved or resized, and at most 243 nets
-# rerouted: the 76 new tie nets, the 34 new group clock nets, the 33
+# The edit's own bounds, from the stage's plan report in run R18: 720 cells
+# added (38 groups of 16 spares and 2 ties, and 36 group clock buffers),
+# none of the routed layout removed, moved or resized, and at most 308 nets
+# rerouted: the 76 new tie nets, the 36 new group clock nets, the 36
 # core_clk leaves and level nets that take a spare clock pin and lose their
-# wires, and the 100 routed nets with a wire or cut within one M2 pitch of
+# wires, and the 160 routed nets with a wire or cut within one M2 pitch of
 # a spare's cells, which the router may move.
 [[goal]]
 figure = "cells_added"
-max    = 718
+max    = 720
 
 [[goal]]
 figure = "cells_removed"
@@ -147,7 +147,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 243
+max    = 308
 
 # ============================================================================
 # Hand-off views
