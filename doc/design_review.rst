@@ -16,7 +16,8 @@ from the first review. S1 to S5 come from a second review of the plan and
 were settled in the Solan-RPB Interface Specification (sections 3, 4.3 to
 4.6, 5.2, 6.2 and 7). V1 and V2 come from a review of the release 1.0
 hand-off views, V3 from a review of the release notes for chip
-integration, and V4 from the release 1.2 sign-off.
+integration, V4 from the release 1.2 sign-off, and V5 and V6 from a
+review of the released 1.2 RTL and hand-off constraints.
 
 A serious finding breaks data, progress or a target in normal use. A minor
 one affects a rare case, the test mode or a simulation model only.
@@ -258,8 +259,9 @@ The findings, their fixes and the runs that cover them are listed below.
        layers that each changed against the release before, from a
        layer-by-layer comparison of the flattened GDS files
        (flow/scripts/gds_layers.py, make layers-1-1 and layers-1-2).
-     - make layers-1-1, make layers-1-2 (run by make signoff), and their
-       failing trials (Solan-RPB Release 1.2 Spare Cell Record, section 7)
+     - make layers-1-1, make layers-1-2 (run by make signoff at commit
+       c346816), and their failing trials (Solan-RPB Release 1.2 Spare
+       Cell Record, section 7)
      - ran in R15: 12 drawing layers changed in 1.1 and 21 in 1.2; each
        trial failed or showed its change
    * - V4
@@ -285,3 +287,40 @@ The findings, their fixes and the runs that cover them are listed below.
        (31 passed, 2,545 s); every own script passed; its 1.2 database equals
        E8's, whose spare flops arrive at 267.1 to 302.8 ps at SS inside
        the registers' spread; each trial failed
+   * - V5
+     - A request sent between two consumer markers was checked against the
+       position before both. Core 0 at picture P reads 8 x 8 units, sends
+       a marker for picture P+1, reads 4 x 4 units and repeats the marker
+       on consecutive rx_fclk edges. The second read returned picture P's
+       units with err low. The second marker had replaced the waiting first
+       one, so the first never took effect for the read between them. In
+       random traffic with cores that repeat or raise markers behind
+       outstanding reads, a read inside the window got an error answer.
+     - serious
+     - Consumer markers wait in arrival order in a queue of 5 entries, and
+       a marker replaces the newest waiting one only when no request
+       arrived between them (Solan-RPB Design Specification, section 5.4).
+       The reference model, both protocol models and the Interface
+       Specification, section 4.4, follow the same rule.
+     - test=marker_order, also run at the end of test=order; protocol
+       model property check position (runs M10 and P9 on the old rule)
+     - R18: test=marker_order and test=order passed on the RTL and on the
+       synthesized and routed netlists (bench 20 of 20, gatesim 24 of 24);
+       on the 1.2 RTL the run failed; make model passed on the new rule
+   * - V6
+     - The hand-off SDCs lacked the block's crossing exceptions. An SoC
+       timing the routed netlist in shift saw hold misses of about 250 ps
+       on the D pins from the rx_fclk registers into the synchronizer first
+       stages and read_entry, which the block's own sign-off exempts, and
+       in func lost the 800 ps bound on the Gray pointer's bits.
+     - serious
+     - Both boundary templates carry the exceptions of the block's func and
+       shift SDCs with their reasons.
+     - make views-check, which times the routed block under each
+       hand-off SDC at SS and FF, and its failing trial on the templates
+       without the exceptions
+     - R18: the crossing paths passed under both SDCs at SS and FF; the
+       trial copies without the exceptions failed at FF on E9's database
+       (408 func and 24 shift hold endpoints); the check itself fails in
+       R18 on scan_out[0] at SS in func and on the FF hold miss, both in
+       signoff/pending

@@ -19,21 +19,18 @@ The ports and every rule seen at them are defined in the Solan-RPB
 Interface Specification. The floorplan, clocking and test structure are
 described in the Solan-RPB Design Specification.
 
-Three releases are made. Release 1.1 differs from release 1.0 only in
-the parity of the stored word, and was made as a functional ECO on the
-1.0 layout. Release 1.2 adds spare cells to the 1.1 layout, so that later
-fixes can be metal-only (section 11). The figures in these notes are
-those of run R17, ``make signoff`` in one go from a fresh clone, which
-rebuilt and signed off all three releases (section 2.3). Its --release
-runs gave SIGNOFF PASS for 1.0, 1.1 and 1.2. The first version of
-release 1.2 (commit 1562af3, run R15) gave SIGNOFF OPEN and failed the
-release bars on the sign-off command's constrained check alone, which
-reported the 76 spare flops as unclocked registers: their clock pins were
-open. The second version (commit 10115fe) clocks them on the core_clk
-tree (section 11.3) and is the release 1.2 that is handed off; its views
-under views/release_1_2 come from the development run E8, whose database
-R17 rebuilt byte for byte. Each item that is still open stands in the
-sign-off pending list with its figure.
+Four releases are made. Release 1.1 differs from release 1.0 only in the
+parity of the stored word, and was made as a functional ECO on the 1.0
+layout. Release 1.2 adds spare cells to the 1.1 layout, so that later
+fixes can be metal-only. Release 1.3 takes consumer markers in arrival
+order, carries the block's crossing exceptions in the hand-off SDCs, and is
+a new layout at the same outline and pins, with the same spare groups
+(section 11). The figures in these notes are those of run R18, ``make
+signoff`` from a fresh clone, which built and signed off release 1.3
+(section 2.3). Releases 1.0 to 1.2 are rebuilt and signed off by ``make
+signoff`` at commit c346816, and their figures are those of run R17. Each
+item that is still open stands in the sign-off pending list with its
+figure.
 
 2. Hand-off views
 =================
@@ -43,10 +40,11 @@ sign-off pending list with its figure.
 
 The make target ``views`` builds the hand-off views into build/views from
 the routed database, and ``make views-check`` compares the timing models
-with flat timing of the routed block (Solan-RPB Hand-off Views Record).
-``make signoff`` runs both. The LEF, the two Liberty models and the pin
-file are committed under views/ from the release run, and the sign-off
-command holds them equal to the rebuilt ones. The netlists, GDS and SPEF
+with flat timing of the routed block (Solan-RPB Hand-off Views Record) and
+times the routed block under each boundary SDC. ``make signoff`` runs
+both. The LEF, the two Liberty models, the pin file and the spare map are
+committed under views/, and the sign-off command holds them equal to the
+rebuilt ones. The netlists, GDS and SPEF
 are built and not committed.
 The views are listed below.
 
@@ -68,22 +66,19 @@ Liberty, SS   views/solan_rpb_ss.lib      timing model of the func mode at SS
 Liberty, FF   views/solan_rpb_ff.lib      timing model of the func mode at FF
 Pin file      views/solan_rpb.pins        edge, group, order, layer and
                                           position of every pin
-Skew table    runs/r11_lane_skew.txt      offset of every outbound bit from
+Spare map     views/solan_rpb_spares.txt  cell, place, tie net and clock net
+                                          of every spare
+Skew table    runs/r18_lane_skew.txt      offset of every outbound bit from
                                           tx_fclk[i], lane by lane, SS and FF
 ============  ==========================  ====================================
 
-The views of release 1.1 are built in the same way into
-build/views_odd_parity by ``make eco-views``, from the ECO database. Its
-LEF, Liberty models and pin file are committed under views/release_1_1,
-and its skew table is runs/r13_lane_skew_1_1.txt. The views of release
-1.2 are built into build/views_spares by ``make spares-views`` from the
-1.2 database, with the spare map beside them. Its LEF, Liberty models,
-pin file and spare map are committed under views/release_1_2, from run E8
-for the second version (equal to those that R17 rebuilt), and its skew
-table is runs/r17_lane_skew_1_2.txt (runs/r15_lane_skew_1_2.txt for the
-first version). The sign-off command holds each
-release's committed views equal to the rebuilt ones in its own
-configuration.
+The views of release 1.3 are built from the final database with the
+spares, and the spare map views/solan_rpb_spares.txt is written beside
+them (section 11.4). The views of releases 1.0, 1.1 and 1.2 are committed
+under views/release_1_0, views/release_1_1 and views/release_1_2, and
+``make signoff`` at commit c346816 rebuilds them. Their skew tables are
+runs/r11_lane_skew.txt, runs/r13_lane_skew_1_1.txt and
+runs/r17_lane_skew_1_2.txt.
 
 2.2 How the views are made
 --------------------------
@@ -109,7 +104,15 @@ each mode and corner from constraints/solan_rpb_func_boundary.sdc and
 constraints/solan_rpb_shift_boundary.sdc, with each clock at its pin.
 Budgets that the block's own constraints count from a clock's mean
 arrival at the registers are moved to the pin by that arrival, which
-heads each file.
+heads each file. Both files carry the block's own crossing exceptions with
+their reasons. In func each rx_fclk<i> to core_clk path is bounded to
+800 ps without clock latency and has no hold check. In shift the paths
+from the rx_fclk registers of each lane (write pointer, write index,
+entries and the rx reset flag) into the synchronizer first stages and
+read_entry have no hold check, since scan_en holds every SDFH on SI and
+the rx and core_clk trees differ by some 250 ps under scan_clk. The shift
+exception names the block's cells, so it holds where the SoC times the
+routed netlist.
 
 Each Liberty model is written in a session that has only its own corner
 loaded. With both corners loaded, a generated clock's latency mixes them,
@@ -129,52 +132,51 @@ The flow's pin stage places the pins from it and stops if it lists a pin
 that the netlist does not have or leaves one out. The skew table is
 written by the lane skew check of ``make signoff`` from the routed
 database and its extracted parasitics, one corner at a time. The tables
-of run R11 (release 1.0) and run R13 (release 1.1), every bit of every
-lane at SS and FF, are kept with the run records.
+of runs R11 (release 1.0), R13 (release 1.1), R17 (release 1.2) and R18
+(release 1.3), every bit of every lane at SS and FF, are kept with the run
+records.
 
 2.3 Release figures
 -------------------
 
-The figures of release 1.2 are given below. All of them come from run
-R17 and were measured on its 1.2 database, the second version, by the
-sign-off command or by the project's own checks. Releases 1.0 and 1.1
-gave the same figures in R17 as in runs R13 to R15, and release 1.2
-differs from 1.1 by at most 0.1 ps in any worst slack, clock or lane
-figure, and by +0.37 ps in the worst register-to-register setup
-(Solan-RPB Release 1.2 Spare Cell Record, section 8). The figures that rest on the SRAM's typical-only
-view are estimates.
+The figures of release 1.3 are given below. All of them come from run R18
+and were measured on its final database with the spares, by the sign-off
+command or by the project's own checks. The figures that rest on the
+SRAM's typical-only view are estimates.
 
 ================================  ==============================================  ============
-Item                              Run R17, release 1.2                            Check
+Item                              Run R18, release 1.3                            Check
 ================================  ==============================================  ============
-Setup, func                       +9.2 ps at SS (out0_data[10]), registers        sign-off
-                                  +14.3 ps, met at TT and FF
-Hold, func and shift              +5.0 ps at FF, met at SS and TT                 sign-off
+Setup, func                       +5.0 ps at SS (out3_data[85]), registers        sign-off
+                                  +13.2 ps, met at TT and FF
+Hold, func and shift              -1.22 ps at FF at the we_in pin of lane 3's     sign-off
+                                  bank 0 (open), met at SS and TT
 Inbound lanes                     setup and hold met on every inbound bit         sign-off
-Lane 0 offsets                    SS +34.8 / -31.5 ps, FF +17.3 / -20.1 ps        lane skew
-Lane 1 offsets                    SS +30.7 / -35.6 ps, FF +13.7 / -22.6 ps        lane skew
-Lane 2 offsets                    SS +34.8 / -30.8 ps, FF +17.5 / -19.9 ps        lane skew
-Lane 3 offsets                    SS +27.7 / -33.4 ps, FF +9.5 / -25.6 ps         lane skew
-core_clk registers, SS            mean 290.2 ps, latest sink 312.0 ps,            clock trees
-                                  skew 48.3 ps, the 76 spare flops counted
-core_clk registers, FF            mean 196.5 ps, latest sink 211.8 ps,            clock trees
-                                  skew 34.2 ps, the 76 spare flops counted
-rx_fclk trees, SS                 latest sink 121.6 to 143.9 ps, capture flop     clock trees
-                                  skew 3.5 to 12.3 ps
+Lane 0 offsets                    SS +29.7 / -34.6 ps, FF +15.9 / -19.7 ps        lane skew
+Lane 1 offsets                    SS +29.5 / -32.1 ps, FF +14.9 / -20.3 ps        lane skew
+Lane 2 offsets                    SS +37.3 / -31.9 ps, FF +17.6 / -19.6 ps        lane skew
+Lane 3 offsets                    SS +39.0 / -24.4 ps, FF +20.4 / -14.9 ps        lane skew
+core_clk registers, SS            mean 296.7 ps, latest sink 325.2 ps,            clock trees
+                                  skew 55.0 ps, the 76 spare flops counted
+core_clk registers, FF            mean 202.2 ps, latest sink 225.1 ps,            clock trees
+                                  skew 42.3 ps, the 76 spare flops counted
+rx_fclk trees, SS                 latest sink 127.7 to 134.6 ps, capture flop     clock trees
+                                  skew 6.4 to 9.4 ps
 Scan chains 0 to 3                776 flops each, not inverted                    chain report
-Scan chains 4 and 10              1,104 flops each, not inverted                  chain report
-Scan chains 5 to 9 and 11 to 15   1,105 flops each, inverted                      chain report
+Scan chains 4 and 10              1,146 flops each, not inverted                  chain report
+Scan chains 5 to 9 and 11 to 15   1,147 flops each, inverted                      chain report
 Scan shift                        every chain of the routed netlist passed,       scan shift
                                   76 spare flops on none
-Spare cells                       717 in 38 groups (33 of them group clock        spare stage
-                                  buffers), every logic cell within 30.4 um
+Spare cells                       720 in 38 groups (36 of them group clock        spare stage
+                                  buffers), every logic cell within 29.9 um
                                   of a group
-Slew and capacitance              met at every corner, worst slew 312.3 ps        sign-off
+Slew and capacitance              met at every corner, worst slew 312.8 ps        sign-off
                                   against 320 ps at SS
-Clock slew                        56.2 ps at TT against 60 ps                     sign-off
-Static IR drop                    1.68% (11.8 mV) on VDD and 1.80%                sign-off
-                                  (12.6 mV) on VSS at TT, estimate
-Power                             89.9 mW at TT, 62.9 mW of it in the macros,     sign-off
+Clock slew                        registers 45.9 ps at TT against 60 ps; one      sign-off,
+                                  tree buffer input at 63.5 ps (open)             clock slew
+Static IR drop                    1.73% (12.1 mV) on VDD and 1.70%                sign-off
+                                  (11.9 mV) on VSS at TT, estimate
+Power                             90.1 mW at TT, 62.9 mW of it in the macros,     sign-off
                                   estimate
 ================================  ==============================================  ============
 
@@ -352,8 +354,9 @@ configuration.
 A lane accepts no beat and no request until its inbound side has left
 reset. The rx_fclk edge from which a lane accepts, and the core_clk cycle
 from which its core side reads the elastic buffer, are given in the
-Solan-RPB Interface Specification, section 8. After reset every outbound
-port but tx_fclk[i] is 0.
+Solan-RPB Interface Specification, section 8. From the first core_clk
+edge that samples rst_n low, every outbound lane port but tx_fclk[i] is 0
+(section 6.5 there).
 
 7.2 Start-up
 ------------
@@ -511,12 +514,16 @@ Release   Commit    Change
                     are clocked on the core_clk tree, 33 group clock
                     buffers added. Function, ports, pins and abstract are
                     those of 1.1, and timing is within 0.4 ps of 1.1
+1.3       15187c2   consumer markers take effect in arrival order. New
+                    layout from the RTL with odd parity, with the spare
+                    groups of 1.2. The boundary SDCs carry the crossing
+                    exceptions
 ========  ========  ==========================================================
 
 The layers that each release changed against the release before are
 listed below. They come from a comparison of the flattened GDS files,
 layer by layer (flow/scripts/gds_layers.py, ``make layers-1-1`` and
-``make layers-1-2``, run by ``make signoff``), in run R17, whose
+``make layers-1-2``, run by ``make signoff`` at commit c346816), in run R17, whose
 comparisons changed the same layers as those of R15 (first version of
 1.2) and E8. Pin and label
 layers, which carry text only, are left out. Note that the GDS holds the
@@ -538,6 +545,8 @@ its contacts (V0) and the SDT layer differ. Release 1.2 adds cells, so it
 changes the layers below M1 as well, including the LVT and SLVT implants
 where LVT spares took the place of SLVT fill. A later fix that uses only
 the spares of release 1.2 changes M1 and the layers above it alone.
+Release 1.3 is a new layout and changes every layer, so no comparison is
+made for it.
 
 11.2 Release 1.1
 ----------------
@@ -655,3 +664,43 @@ Pin file      equal                                        no
 Spare map     new, with each spare flop's clock net        yes
 Skew table    equal to 1.1's within 0.1 ps (R17)           no
 ============  ===========================================  ===============
+
+11.4 Release 1.3
+----------------
+
+Release 1.3 changes one rule at the ports. Consumer markers take effect in
+the order in which they arrive, so a request that arrives after a consumer
+marker is checked against that marker's position even when an earlier
+marker still waits (Solan-RPB Interface Specification, section 4.4). A
+marker replaces a waiting one only when no request arrived between the
+two. Up to release 1.2 a request sent between two waiting markers was
+checked against the position in effect before both. A core that sends
+markers only when no read is outstanding sees no difference.
+
+The layout is new. It is built by the flow from the RTL of release 1.3,
+which holds the odd parity of release 1.1, and the spare groups of release
+1.2 are added to it by the same stage (Solan-RPB Design Specification,
+sections 14 and 15). Ports, pin file, outline, LEF and the spare group
+plan are those of release 1.2. The boundary SDCs carry the block's
+crossing exceptions (section 2.2). The views are built by ``make views`` from the
+final database and committed under views/, with the spare map
+views/solan_rpb_spares.txt. The table below states which views changed
+and what chip integration must read again.
+
+============  ===========================================  ===============
+View          1.3 against 1.2                              Read again
+============  ===========================================  ===============
+GDS           new layout                                   yes
+LEF           equal                                        no
+Netlist       new netlist                                  yes
+SPEF          new parasitics                               yes
+SDC           crossing exceptions added in both modes      yes
+Liberty       rebuilt from the 1.3 database                yes
+Pin file      equal                                        no
+Spare map     new places and clock nets                    yes
+Skew table    runs/r18_lane_skew.txt                       yes
+============  ===========================================  ===============
+
+The spare map and the use of the spares are as for release 1.2 (section
+11.3), with views/solan_rpb_spares.txt in place of
+views/release_1_2/solan_rpb_spares.txt.

@@ -53,10 +53,10 @@ Unit                    Copies  Function
 ``rpb_elastic_buffer``  4       dual-clock FIFO of E entries of 96 bits, Gray
                                 pointers with two-stage synchronizers
 ``rpb_lane_in``         4       beat decode, unit assembly, unit queue and
-                                request queue of 4 entries, credit return
-``rpb_parity``          4       16 parity bits over 15-bit groups of the
-                                240 data bits, odd from release 1.1 and even
-                                in release 1.0
+                                request queue of 4 entries, consumer marker
+                                queue of 5 entries, credit return
+``rpb_parity``          4       16 odd parity bits over 15-bit groups of the
+                                240 data bits
 ``rpb_scoreboard``      1       configuration, producer and consumer
                                 positions, target and hazard checks
 ``rpb_writer``          1       multicast of each queue head, one write a bank
@@ -168,11 +168,11 @@ which the flow writes beside the chain order. The reset is synchronous and
 every scan flop takes SI while scan_en is high, so rst_n has no effect on
 shift. It is held asserted (low) during shift.
 
-At E = 7 a lane's rx_fclk domain holds about 780 flops, the capture
-register and seven entries of 96 bits. The other 13,200 or so of the
-16,362 flops of the synthesis at that depth are on core_clk and give about
-1,100 a chain. A load then takes about 1,100 shift cycles, or 5.5 us at
-200 MHz. Scan insertion gives the actual lengths.
+At E = 7 a lane's rx_fclk domain holds 776 flops, the capture register
+and seven entries of 96 bits. The other 13,762 of the 16,866 flops of the
+synthesis at that depth are on core_clk and give 1,146 or 1,147 a chain. A
+load then takes 1,147 shift cycles, or 5.7 us at 200 MHz. The flow's scan
+chain report gives the lengths.
 
 5. Pipeline
 ===========
@@ -218,7 +218,30 @@ cores' fetch pipeline assumes. Three design points hold the count:
 
 No register may be added on this path.
 
-5.4 Worst stages
+5.4 Consumer markers
+--------------------
+
+A consumer marker takes effect once every request that its lane delivered
+before it has been issued (Solan-RPB Interface Specification, sections 4.4
+and 6.4). Each lane input counts its outstanding requests, those queued or
+held by the reader and not yet issued, and its issued requests modulo 8.
+An arriving marker is due when the issue count reaches its arrival's issue
+count plus the outstanding requests. A marker with none outstanding takes
+effect in the next cycle. Any other waits in a queue of 5 entries, each
+holding the due count and the 21-bit position, in arrival order. An
+arriving marker that has the due count of the newest waiting one replaces
+it, since no request arrived between the two. The due counts of the
+waiting markers therefore differ. At most 4 queued requests and the
+reader's one are outstanding, so 5 entries hold every case and a due count
+modulo 8 is never mistaken.
+
+The marker that falls due is loaded into the lane's consumer position
+register together with its valid pulse, from which the scoreboard takes
+the new position in the next cycle. The due test compares the head entry's
+count with the issue count of the same cycle, so the load of the position
+register follows the reader's issue signal within one cycle.
+
+5.5 Worst stages
 ----------------
 
 The worst planned core_clk stages at SS, with 5% derate and 30 ps of setup
@@ -246,7 +269,7 @@ edge on M4. Window k is made of bank 2k, for even unit columns, and bank
 2k+1, for odd ones.
 
 The kit gives a typical view only, with 218 ps from clock to output. Timing
-applies a 10% derate to it, which gives the 240 ps used in section 5.4.
+applies a 10% derate to it, which gives the 240 ps used in section 5.5.
 Every figure that rests on this view is an estimate.
 
 The kit's simulation model ORs a write into the stored word and drives X
@@ -517,14 +540,19 @@ The first synthesis replaced the estimate, with 55,392 cells without
 buffers and ties. E was then set within 6 to 12 to come nearest 52,000
 cells. Trial syntheses gave 56,118 cells at E = 6, 55,190 at E = 7 and
 55,392 at E = 8, because the six-way read select maps into more and smaller
-cells than the eight-way one. E is therefore 7, and the design stays about
-3,200 cells (6%) above the plan. Beyond that the design is neither padded
-nor cut. The inbound hold buffers of section 9 are not part of the count.
+cells than the eight-way one. The consumer marker queue of section 5.4
+adds 504 flops and about 1,300 other cells. With it, trial syntheses gave
+57,801 cells at E = 6, 57,073 at E = 7 and 57,249 at E = 8 (run S2), and
+the RTL of release 1.3 gives 57,033 at E = 7. E is therefore 7, and the
+design stays about 5,000 cells (10%) above the plan. Beyond that the
+design is neither padded nor cut. The inbound hold buffers of section 9
+are not part of the count.
 
-The routed block of run R11 holds 72,290 cells in 11,206 um2, 54.5% of the
-core with the macros. Beyond the 58,708 cells of synthesis these are the
-tap cells, the clock trees with their 686 gate copies, the repair and hold
-buffers, and the ECO stage's cells. 19.0% of the cells are SLVT.
+The routed block of release 1.3 (run R18) holds 74,657 cells in 11,623
+um2, 55.1% of the core with the macros. Beyond the 60,693
+cells of synthesis these are the tap cells, the clock trees with their gate
+copies, the repair and hold buffers, the ECO stage's cells and the 718
+cells of the spare stage. 19.2% of the cells are SLVT.
 
 12. Forward progress
 ====================
@@ -592,66 +620,61 @@ skew check adds the 1 ps to every bit's offset before it judges the bit.
 The 1 ps is put to the block owner in the Solan-RPB Integration Notes,
 section 10.2.
 
-14. Functional ECO of release 1.1
-=================================
+14. Releases
+============
 
-Release 1.1 stores odd parity (Solan-RPB Interface Specification, section
-4.2) and is made as a functional ECO on the release 1.0 layout. The 1.0
-RTL, bench and flow scripts are kept, so ``make`` still rebuilds the 1.0
-database and signs it off. The RTL change and the bench change are
-patches under eco/, which ``make eco-sources`` applies to a copy of rtl/
-and tb/ under build/eco.
+The layout of each release is given below. ``make signoff`` at commit
+c346816 rebuilds and signs off releases 1.0 to 1.2, and in this tree it
+rebuilds and signs off release 1.3. Release 1.3 is laid out anew from its
+RTL, which holds the odd parity of release 1.1 and the consumer marker
+queue of section 5.4, and the spare stage of section 15 runs on its routed
+database. The ECO stage and patches of release 1.1
+(flow/scripts/eco_odd_parity.tcl and the patches under eco/), the make
+files of releases 1.1 and 1.2 under eco/ and their sign-off configurations
+stay in the tree for the older releases. Release 1.3 needs none of them,
+and neither its build nor CI runs them.
 
-Each parity bit is the output of a tree of 14 two-input XOR and XNOR gates
-over 15 data bits. Inverting the root gate of a tree inverts that bit and
-nothing else, so the ECO stage (flow/scripts/eco_odd_parity.tcl) finds the
-driver of each of the 64 parity nets (four lanes of 16) by query and swaps
-it in place for the complementary gate of the same drive and footprint.
-No cell is added, removed or moved. The pins of the complementary gate lie
-elsewhere in the cell, so the three nets of each swapped gate are routed
-again with an incremental global and detailed route. The detailed router
-may move a neighbouring net's wires to clear the new pins, and the
-sign-off goals bound the nets routed again by the edit's 192.
+=======  ===============================================================
+Release  Layout
+=======  ===============================================================
+1.0      flow from the 1.0 RTL (even parity)
+1.1      1.0 layout with the root gate of each of the 64 parity trees
+         swapped in place for its complement
+1.2      1.1 layout with the spare groups of section 15
+1.3      flow from the 1.3 RTL, then the spare groups of section 15
+=======  ===============================================================
 
-The patched copy is synthesized with the unchanged synthesis script, and
-its netlist is the synthesized netlist of the 1.1 sign-off configuration
-(signoff/solan_rpb_odd_parity.toml). That configuration includes the same
-locked limits, holds ports, pins, pin order, outline, placement and clock
-tree to the 1.0 final database, and bounds the edit by its own goals on
-cells added, removed, moved and resized, and nets routed again. The
-equivalence check proves the edited layout against the patched RTL. The
-1.1 hand-off views are built from the ECO database by the same steps as
-those of 1.0, and are committed under views/release_1_1.
+15. Spare cells
+===============
 
-15. Spare cells of release 1.2
-==============================
-
-Release 1.2 adds spare cells to the release 1.1 layout, so that a later
-functional fix can be made in metal and vias alone. Its function, boundary
-and timing are those of release 1.1. The spares are placed by one scripted
-stage (flow/scripts/eco_spares.tcl) on the 1.1 final database as make
-rebuilds it, with the plan below held in flow/settings_spares.tcl.
+Spare cells are added to the routed layout, so that a later functional
+fix can be made in metal and vias alone. They change neither function nor
+boundary, and move no timing figure by more than 1 ps. The spares are
+placed by one scripted stage (flow/scripts/eco_spares.tcl) on the flow's
+final database, with the plan below held in flow/settings_spares.tcl. The
+stage was first used for release 1.2 on the 1.1 layout, and runs on the
+1.3 layout in the same way.
 
 15.1 Group contents
 -------------------
 
-The routed 1.1 layout holds 72,290 logic cells (the stage's mix report).
-The functions that a fix most often needs, their counts in 1.1 and the
-drive that the design mostly uses are listed below. Every spare is LVT, so
-that the SLVT share does not grow.
+The routed 1.3 layout holds 73,937 logic cells (the stage's mix report in
+run R18). The functions that a fix most often needs, their counts in 1.3
+and the drive that the design mostly uses are listed below. Every spare
+is LVT, so that the SLVT share does not grow.
 
 ===============  ============  ==================  ==================  =====
-Function         Cells in 1.1  Most used drive     Spare cell          Group
+Function         Cells in 1.3  Most used drive     Spare cell          Group
 ===============  ============  ==================  ==================  =====
-inverter         11,359        x1 (98%)            INVx1               3
-buffer           16,383        x2 (84%)            BUFx2               2
-NAND2            2,652         x1 (99%)            NAND2x1             2
-NOR2             1,519         x1 (99%)            NOR2x1              2
-AND-OR 2-2       3,227         AO22x2 (89%)        AO22x2              2
-OR-AND 2-2       46            OA22x2 and OAI22x1  OA22x2              1
-XOR2             317           x1 (61%)            XOR2x1              1
-XNOR2            1,240         x1 (59%)            XNOR2x1             1
-scan flop        16,362        x1 (93%)            SDFHx1              2
+inverter         11,597        x1 (98%)            INVx1               3
+buffer           16,189        x2 (83%)            BUFx2               2
+NAND2            2,906         x1 (99%)            NAND2x1             2
+NOR2             1,592         x1 (99%)            NOR2x1              2
+AND-OR 2-2       3,202         AO22x2 (81%)        AO22x2              2
+OR-AND 2-2       50            OA22x2 and OAI22x1  OA22x2              1
+XOR2             311           x1 (62%)            XOR2x1              1
+XNOR2            1,306         x1 (57%)            XNOR2x1             1
+scan flop        16,866        x1 (94%)            SDFHx1              2
 tie low          24            x1                  TIELOx1             2
 ===============  ============  ==================  ==================  =====
 
@@ -682,12 +705,10 @@ side strip  11.02 x 85.08 um, 2     30 um  1 x 2  11.02 x 42.54 um, 21.98 um
 ==========  ======================  =====  =====  ==========================
 
 This gives 38 groups (18 in the band, 16 in the channels and 4 in the side
-strips), 684 cells in all, or 0.95% of the 72,290 logic cells, and 717
-with the 33 group clock buffers of section 15.4 (runs E8 and R17). The spares
-and ties take 84.77 um2, 0.76% of the cell area of release 1.1. Their
-leakage at the SS corner is 7.5 uW by the stage's power report. With the
-groups placed, the farthest logic cell lies 30.37 um from the centre of
-the nearest group.
+strips), 684 spares and ties, and 720 cells with the 36 group clock
+buffers of section 15.4, 0.97% of the 73,937 logic cells of release 1.3,
+in 88.97 um2 (run R18). With the groups placed, the farthest logic cell
+lies 29.90 um from the centre of the nearest group.
 
 Each cell of a group takes free sites on a stretch of abutting fill and
 decap cells, in the rows within 12 um of the group's point and within
@@ -696,7 +717,8 @@ of its V1 or V2 cut, would make the router move that net to reach the
 spare's pins. A site clear of such wires is therefore taken where one lies
 at most 6 um farther from the point than the nearest site. The fill under
 each spare is taken out, and the gaps beside it are filled again after
-routing. No placed cell of release 1.1 moves, and every spare is locked.
+routing. No placed cell of the routed layout moves, and every spare is
+locked.
 
 15.3 Connection and names
 -------------------------
@@ -750,10 +772,10 @@ branch and no rx_fclk tree is used: their nets have other loads or reach
 no core clock mux through buffers alone. A later fix that needs a register
 therefore finds its clock in place and connects D and Q in metal; one that
 needs a gated or rx_fclk clock moves the clock pin as well (Solan-RPB
-Integration Notes, release 1.2).
+Integration Notes, section 11.3).
 
 A leaf or level net takes spares only with headroom, judged by the stage
-on the 1.1 parasitics:
+on the parasitics of the routed layout:
 
 - its worst clock slew at SS at most 47 ps, the bound at which the tree
   builder gives a clock gate its stronger cell (section 8.1), about 33 ps
@@ -761,7 +783,7 @@ on the 1.1 parasitics:
 - at most 30 clock pins on a leaf, the tree's cluster size, and at most 11
   loads on a level net, the tree's 8 and three spare buffers;
 - setup slack after the registers below it and hold slack into them at
-  least 3 ps above release 1.1's worst setup and hold at either corner, so
+  least 3 ps above the layout's worst setup and hold at either corner, so
   that the ps by which the added load and the new route move their clock
   leave the worst figures where they are (a level net's new route moved
   nearly all its registers by at most 3 ps in run E7).
@@ -780,17 +802,17 @@ at SS, over the 350 ps insertion and 80 ps skew targets (Solan-RPB Release
 15.5 Sign-off
 -------------
 
-Release 1.2 has its own sign-off configuration
-(signoff/solan_rpb_spares.toml), which includes the same locked limits and
-names the patched RTL, bench and synthesized netlist of release 1.1, since
-the function is that of 1.1. Its [frozen] table holds ports, pins, pin
-order, outline, placement, clock tree and logic to the 1.1 final database.
-The check accepts the unconnected spare gates in logic and clock tree, but
-counts each spare flop there as an added register and an added sink of
-the core_clk tree, and each group clock buffer as an added tree cell, so
-both are listed as exceptions with that reason. Its goals bound the edit
-by the cells added and the nets rerouted (the tie nets, the group clock
-nets, the leaves that take a spare clock pin and the nets beside the
-spares), as derived in the Solan-RPB Release 1.2 Spare Cell Record. The 1.2 hand-off views and
-the spare map are built from the 1.2 database and committed under
-views/release_1_2.
+The spare stage is an edit of the routed database, so the sign-off
+configuration (signoff/solan_rpb.toml) holds it by a [frozen] table:
+ports, pins, pin order, outline, placement, clock tree and logic against
+the flow's final database. The check accepts the unconnected spare gates
+in logic and clock tree, but counts each spare flop there as an added
+register and an added sink of the core_clk tree, and each group clock
+buffer as an added tree cell, so both are listed as exceptions with that
+reason. Its goals bound the edit by the cells added and the nets rerouted
+(the tie nets, the group clock nets, the leaves and level nets that take a
+spare clock pin and the nets beside the spares), from the stage's plan
+report. The hand-off views and the spare map are built from the database
+with the spares and committed under views/. Release 1.2 had a
+configuration of its own (signoff/solan_rpb_spares.toml) with the 1.1
+database as its start, and its views stay under views/release_1_2.

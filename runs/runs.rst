@@ -344,6 +344,50 @@ area is the cell area without macros.
      - 73,007
      - 11,294
 
+   * - S2, depth trials
+     - 4c7766a
+     - synthesis at depths 6 and 8 beside the flow's own at 7, with the first form of the consumer marker queue: 57,801, 57,073 and 57,249 cells without buffers and ties
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - see record
+     - see record
+
+   * - E9a
+     - 4c7766a
+     - the flow from the first form of the marker queue, stopped in detailed routing: global route read -11.8 ps at SS on request_head to consumer_position, the queue's new path
+     - -11.8 (SS, global route)
+     - -88
+     - +10.1
+     - 0
+     - not routed
+     - not counted
+     - not counted
+
+   * - E9
+     - 1579fff, 0c00d54
+     - the flow from the second form of the queue; after detailed routing -6.1 ps at SS on one writer path, mended by the ECO stage's new setup pass (10 cells to SLVT, 0c00d54); spare stage (718 cells) and make signoff: SIGNOFF FAIL on goals (die_area_um2 65,450 against at most 64,283: the floorplan had grown the die to 361.80 x 180.90 um with the cell area and moved every pin), drc (one V1.S.2 marker on a core_clk tree net) and rebuilt (no committed views yet), 27 checks passed; dropped, and its make signoff stopped
+     - +7.4 (SS, func)
+     - 0
+     - +1.8 (FF, shift)
+     - 0
+     - 0
+     - 74,392
+     - 11,638
+
+   * - R18
+     - a7f1401 (stages), 15187c2
+     - the layout of release 1.3 at the frozen outline: a fresh clone with an empty build folder on 12 threads, make spares-gds (setup -21.7 ps at SS after detailed routing, 12 cells to SLVT by the ECO stage, 720 spare cells), make views-update, then make signoff at 15187c2 with every stage unchanged: SIGNOFF FAIL, 29 passed, slack failed on hold at FF (-1.22 ps, one SRAM write enable); own checks passed but clock slew (63.51 ps at one tree pin at TT) and the timing under the hand-off SDCs (scan_out[0] -4.59 ps at SS, the FF hold miss)
+     - +5.0 (SS, func)
+     - 0
+     - -1.2 (FF)
+     - 0
+     - 0
+     - 74,657
+     - 11,623
+
 2. Records
 ==========
 
@@ -353,5 +397,6 @@ Record, which also holds the clock tree trials on R4's placement. The
 clock tree trials on the R1 placement are in the routing record, the
 trials of the own checks in the Solan-RPB Own Checks Record, and the
 hand-off views in the Solan-RPB Hand-off Views Record. Runs E1, R13 and R14
-are described in the Solan-RPB Release 1.1 ECO Record, and runs E2 to E8,
-R15, R16 and R17 in the Solan-RPB Release 1.2 Spare Cell Record.
+are described in the Solan-RPB Release 1.1 ECO Record, runs E2 to E8,
+R15, R16 and R17 in the Solan-RPB Release 1.2 Spare Cell Record, and runs
+S2, E9a, E9 and R18 in the Solan-RPB Release 1.3 Record.

@@ -9,192 +9,182 @@ decoder SoC. It takes finished, filtered reference units from four decode
 cores over four inbound lanes, writes each unit into the sliding windows of
 the cores that will fetch it, and returns one 256-bit word per core per
 cycle on four outbound lanes. It is one flat ASAP7 block, `solan_rpb`, at
-1.0 GHz core_clk, with eight fakeram7_256x256 macros and about 55,000
+1.0 GHz core_clk, with eight fakeram7_256x256 macros and about 57,000
 standard cells.
 
-![Routed layout of release 1.2, second version, run E8 (equal to R17's), spare groups marked](runs/solan_rpb_1_2_routed.png)
+![Routed layout of release 1.3, run R18, spare groups marked](runs/solan_rpb_routed.png)
 
-The picture is the routed layout of release 1.2, second version, drawn
-from the development run E8, whose database the release run R17 rebuilt
-byte for byte, without the power mesh and fill. The macro row runs
-along the north edge in four pairs, and the lane pins along the south
-edge. Each cross marks one of the 38 spare cell groups.
+The picture is the routed layout of release 1.3 from run R18, without the
+power mesh and fill. The macro row runs along the north edge in four
+pairs, and the lane pins along the south edge. Each cross marks one of the
+38 spare cell groups.
 
 ## Releases
 
-Three releases are made, each with its own sign-off configuration, and
-`make signoff` rebuilds all three from one checkout.
+Four releases are made, each with its own sign-off configuration. In this
+tree `make signoff` builds release 1.3 and runs its sign-off.
 
 | Release | Commit | Change | Sign-off configuration | Run | Result |
 |---|---|---|---|---|---|
-| 1.0 | f47d25f | first release | signoff/solan_rpb.toml | R11, R13, R14, R15, R17 | SIGNOFF PASS, and with --release |
+| 1.0 | f47d25f | first release | signoff/solan_rpb.toml at c346816 | R11, R13, R14, R15, R17 | SIGNOFF PASS, and with --release |
 | 1.1 | ae2718f | odd parity of the stored word, as a functional ECO on the 1.0 layout | signoff/solan_rpb_odd_parity.toml | R13, R14, R15, R17 | SIGNOFF PASS, and with --release |
-| 1.2, first version | 1562af3 | 38 groups of spare cells on the 1.1 layout, for metal-only fixes | signoff/solan_rpb_spares.toml | R15 | SIGNOFF OPEN: constrained, on the 76 spare flops, whose clock pins were open; --release fails on the same item. Superseded |
-| 1.2, second version | 10115fe | the same spares, with the spare flops clocked on the core_clk tree | signoff/solan_rpb_spares.toml | R17 (and development run E8) | SIGNOFF PASS (30 passed) with every own script, and with --release (31 passed) |
+| 1.2, first version | 1562af3 | 38 groups of spare cells on the 1.1 layout, for metal-only fixes | signoff/solan_rpb_spares.toml | R15 | SIGNOFF OPEN on constrained (spare flop clock pins open). Superseded |
+| 1.2, second version | 10115fe | the same spares, with the spare flops clocked on the core_clk tree | signoff/solan_rpb_spares.toml | R17 | SIGNOFF PASS, and with --release |
+| 1.3 | 15187c2 | consumer markers take effect in arrival order; the hand-off SDCs carry the crossing exceptions; a new layout at the frozen outline | signoff/solan_rpb.toml | R18 | SIGNOFF FAIL on hold at FF (-1.22 ps, one endpoint); own checks fail on one clock tree pin and under the hand-off SDCs (signoff/pending) |
 
-Release 1.1 stores odd parity in each word (bit 240+j is the odd parity
-of data[15j+14:15j]), so an all-zero word fails the cores' parity check.
-The root gate of each of the 64 parity trees was swapped in place for
-the complementary gate, and the 192 nets of those gates were routed
-again. Release 1.2 adds 608 spare cells and 76 tie cells (0.95% of the
-routed cells) in 38 groups on fill sites of the 1.1 layout, so that a
-fix found late can be made in metal and vias alone. Its function, ports
-and timing are those of 1.1. Every spare input is tied low and every
-output is open, except for the spare flops' clocks. In the second
-version each spare flop is clocked on the core_clk tree at the depth of
-every other register: the flops of 5 groups on a free-running leaf beside
-one of its registers, and those of the other 33 groups behind a group
-clock buffer (BUFx4f) that hangs on a level net of the tree as one more
-free buffer (Design Specification, section 15.4), so 717 cells in all.
-The spare flops are on no scan chain. In the first version (1562af3) the
-spare flops' clock pins were meant to be tied low and were in fact open,
-which its records stated wrongly (Release 1.2 Spare Cell Record, section
-8.1). The spare map, views/release_1_2/solan_rpb_spares.txt, lists every
-spare with its place, orientation, tie net and clock net, and the
-Integration Notes, section 11.3, say how to use it. Section 11.1 there gives the layers that each
-release changed: 1.1 changed layers below M1 as well as metal, and so
-does 1.2, since it adds cells.
+Release 1.3 mends a fault of release 1.2. A request that a core sent
+between two consumer markers was checked against the position in effect
+before both, because a marker that arrived while another waited replaced
+it. Each lane input now keeps up to five waiting markers in arrival order,
+and a marker replaces the newest waiting one only when no request arrived
+between them (Design Specification, section 5.4; Interface Specification,
+section 4.4). The bench run test=marker_order, also run at the end of
+test=order, fails on the 1.2 RTL and passes on 1.3. The hand-off boundary
+SDCs now carry the block's crossing exceptions, and `make views-check`
+times the routed block under each of them (Release 1.3 Record).
 
-The 1.0 and 1.1 RTL, bench, flow stages and configurations are unchanged
-at commits 1562af3 and 10115fe. `make signoff` rebuilds the 1.0 database and signs it
-off, applies the 1.1 ECO stage to it and signs that off, then applies the
-spare stage to the 1.1 database and signs the result off as 1.2. After
-f47d25f the 1.0 abstract's cover was extended over the whole outline
-(review finding V1, commit 5817df4). The second version of 1.2 changes
-the spare stage and its settings, the 1.2 configuration and views, the
-floorplan and scan check and the spare map, and adds the clock slew check
-to the target checks of every release.
+Release 1.3 is laid out anew from its RTL, which holds the odd parity of
+1.1 and the marker queue, at the outline fixed at RTL freeze, and the
+spare stage of 1.2 adds the same 38 spare groups to it. The layouts of
+1.0 to 1.2 are rebuilt and signed off by `make signoff` at commit
+c346816. Their ECO stage, patches, make files and configurations
+(flow/scripts/eco_odd_parity.tcl, eco/, signoff/solan_rpb_odd_parity.toml
+and signoff/solan_rpb_spares.toml) stay in the tree, outside the build and
+CI, since the 1.3 layout needs none of them. Views of the older releases
+are kept under views/release_1_0, views/release_1_1 and views/release_1_2.
 
-The figures below come from run R17, `make signoff` in one go in a fresh
-clone of commit 250b657 with an empty build folder, on 8 threads (3 h 15
-min, exit 0). Commit 250b657 holds the flow, stages, configurations and
-views of 10115fe; the commits between them changed documents only. R17
-rebuilt and signed off 1.0, applied the 1.1 ECO and signed off 1.1,
-applied the spare stage and signed off 1.2, with every own script passed
-on each. Its 1.0 and 1.1 databases equal R15's, and its 1.2 database
-equals that of the development run E8, byte for byte. `signoff run
---release` then gave SIGNOFF PASS for 1.0 (30 checks passed, 2,408 s),
-1.1 (31 passed, 2,265 s) and 1.2 (31 passed, 2,545 s), each started as soon as
-`make signoff` had signed its release off, on 5 threads beside it. Run
-R15 (commit 1562af3) made the same for the first version of 1.2, which
-was SIGNOFF OPEN and failed the release bars on the constrained check
-alone (Release 1.2 Spare Cell Record, section 6).
+The figures below come from run R18. It started from a fresh clone of
+commit a7f1401 with an empty build folder, on 12 threads, and ran the flow
+and the spare stage (`make spares-gds`, 90 min beside other runs), then
+`make views spare-map views-update`. Those views were committed (commit
+15187c2), the clone was brought to that commit, whose flow stages are
+those of a7f1401, and `make signoff` ran with every stage unchanged (16
+min). The sign-off command gave SIGNOFF FAIL with 29 checks passed: slack
+failed on one hold endpoint at FF, the write enable pin of lane 3's bank
+0, at -1.22 ps in func and shift. Every own script passed except the clock
+slew check, with one tree buffer input at 63.51 ps at TT, and the timing
+under the hand-off SDCs in `make views-check`, which misses setup at
+scan_out[0] by 4.59 ps at SS in func and has the same FF hold miss. All
+three stand in signoff/pending. No `signoff run --release` was made for
+1.3. runs/r18_signoff_1_3.txt holds the command's output and the own
+checks' verdicts, and runs/r18_lane_skew.txt the per-lane skew table.
 
-### Release 1.2, second version, against release 1.1
+### Release 1.3 against release 1.2
 
-The second version clocks the spare flops on the core_clk tree, so that
-the constrained check, which failed 1.2 in R15, passes. The figures below
-are R17's sign-off and own-check figures; the spare flops' clock arrival
-and clock power come from the spare stage's report and report_power on
-E8's database, which R17's equals byte for byte. Release 1.2 figures that
-rest on the SRAM's typical-only view are estimates.
+The figures of release 1.2 come from run R17, and those of 1.3 from run
+R18. Every figure that rests on the SRAM's typical-only view is an
+estimate.
 
-| Figure | Release 1.1 (R17) | Release 1.2, second version (R17) | Check |
+| Figure | Release 1.2 (R17) | Release 1.3 (R18) | Check |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (constrained 19 of 19) | sign-off |
-| Setup, func, SS | +9.162 ps (registers +13.88) | +9.161 ps (registers +14.26) | sign-off |
-| Hold, FF | +5.033 ps | +5.032 ps | sign-off |
-| core_clk tree, SS (spare flops counted as sinks) | latest 311.9 ps, skew 48.3 ps | latest 312.0 ps, skew 48.3 ps | clock trees |
-| core_clk tree, FF (spare flops counted as sinks) | latest 211.8 ps, skew 34.3 ps | latest 211.8 ps, skew 34.2 ps | clock trees |
-| Spare flop clock arrival, SS | (clock pins open in R15's 1.2) | 267.1 to 302.8 ps (E8) | stage and clock trees |
-| Lanes, SS and FF | +34.8 / -35.6 ps, +17.5 / -25.6 ps | +34.8 / -35.6 ps, +17.5 / -25.6 ps | lane skew |
-| rx_fclk trees | 121.6 to 143.9 ps, skew 3.5 to 12.3 ps at SS | unchanged | clock trees |
-| Clock slew, TT, every tree pin below the muxes | 59.84 ps (registers 56.23) | 59.84 ps (registers 56.23), spare flops at most 47.0 ps at SS | clock slew, sign-off |
-| Spare flops' clock power, TT | none | 56.6 uW in the 76 flops and 52.4 uW in the 33 group buffers (report_power on E8's database, estimate) | own report |
-| Power, TT | 89.691 mW | 89.936 mW (estimate) | sign-off |
-| Cells added, nets rerouted | (684, 125 in R15's 1.2) | 717 of 717, 185 of 229 | sign-off goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed; slack failed on hold at FF (-1.22 ps, one endpoint, in signoff/pending) | sign-off |
+| Setup, func, SS | +9.161 ps (registers +14.26) | +5.0 ps at SS (out3_data[85]; registers +13.2 ps) | sign-off |
+| Hold, FF | +5.032 ps | -1.22 ps at one SRAM write enable, func and shift (signoff/pending) | sign-off |
+| core_clk tree, SS | latest 312.0 ps, skew 48.3 ps | latest 325.2 ps, skew 55.0 ps | clock trees |
+| core_clk tree, FF | latest 211.8 ps, skew 34.2 ps | latest 225.1 ps, skew 42.3 ps | clock trees |
+| rx_fclk trees, SS | 121.6 to 143.9 ps, capture skew 3.5 to 12.3 ps | 127.7 to 134.6 ps, capture skew 6.4 to 9.4 ps | clock trees |
+| Lanes, SS | +34.8 / -35.6 ps | +39.0 / -34.6 ps | lane skew |
+| Lanes, FF | +17.5 / -25.6 ps | +20.4 / -20.3 ps | lane skew |
+| Clock slew, TT, every tree pin below the muxes | 59.84 ps | 63.51 ps at one buffer input (signoff/pending), registers 45.93 ps | clock slew |
+| Power, TT | 89.936 mW | 90.06 mW, 62.9 mW of it in the macros (estimate) | sign-off |
+| Spare cells | 717 (684 spares and ties, 33 group clock buffers) | 720 (684 spares and ties, 36 group clock buffers) | spare stage, sign-off goals |
+| Logic cells at synthesis | 55,190 | 57,033 | sign-off |
+| Die | 358.56 x 179.28 um | 358.56 x 179.28 um, pin file and LEF equal to 1.2's | sign-off goals, views |
 
-The 1.2 of R15 was SIGNOFF OPEN on constrained alone; R17's passed every
-check, and the three solan_rpb-spares rows are gone from signoff/pending.
-runs/r17_release_1_2.txt holds R17's --release output for 1.2 and its
-clock tree table at SS.
+The RTL was frozen at commit f09845f, which set the elastic-buffer depth
+to 7 and fixed the outline, a die of 358.56 x 179.28 um (core 354.24 x
+174.96 um). The marker queue of 1.3 adds 504 flops and about 1,300 other
+cells: synthesis gives 57,033 logic cells (60,693 with buffers and ties),
+10% above the planned 52,000, and depth 7 is still the nearest (Design
+Specification, section 11). The design is neither padded nor cut to meet
+that estimate. At the frozen outline the cells and macros of 1.3 fill
+52.4% of the core at the start, against the 52% at which the outline was
+sized.
 
-The RTL is frozen at commit f09845f, which set the elastic-buffer depth to
-7. Synthesis gives 55,190 logic cells (58,708 with buffers and ties),
-6% above the planned 52,000. The design is neither padded nor cut to meet
-that estimate. The 2:1 outline is a die of 358.56 x 179.28 um (core
-354.24 x 174.96 um).
-
-The targets of the requirements and the measured results of release 1.2,
-second version, are listed below. Every figure that rests on the SRAM's typical-only view
+The targets of the requirements and the measured results of release 1.3
+are listed below. Every figure that rests on the SRAM's typical-only view
 is an estimate.
 
-| Target | Required | Measured in R17, release 1.2 | Check | State |
+| Target | Required | Measured in R18, release 1.3 | Check | State |
 |---|---|---|---|---|
-| core_clk | 1.0 GHz at SS, 5% OCV, 30 / 8 ps uncertainty | setup +9.2 ps at SS (out0_data[10]; registers +14.3 ps), hold +5.0 ps at FF | sign-off | met |
-| Shift mode | 200 MHz scan_clk, 30 / 8 ps | setup and hold met at SS, TT and FF | sign-off | met |
+| core_clk | 1.0 GHz at SS, 5% OCV, 30 / 8 ps uncertainty | +5.0 ps at SS (out3_data[85]; registers +13.2 ps); hold -1.22 ps at FF on one endpoint | sign-off | open: hold (signoff/pending) |
+| Shift mode | 200 MHz scan_clk, 30 / 8 ps | setup met; hold -1.22 ps at FF on the same endpoint | sign-off | open: hold (signoff/pending) |
 | Forwarded clocks | 1 / 1 ps uncertainty (Design Specification, section 13) | lane window judged with 1 ps | lane skew | rule of the specification, open question to the block owner |
-| Outbound lanes | every bit within +/-45 ps of tx_fclk[i], SS and FF | SS within +34.8 / -35.6 ps, FF within +17.5 / -25.6 ps | lane skew | met |
+| Outbound lanes | every bit within +/-45 ps of tx_fclk[i], SS and FF | SS within +39.0 / -34.6 ps, FF within +20.4 / -20.3 ps | lane skew | met |
 | Inbound lanes | 450 ps max, 50 ps min at rx_fclk[i] | setup and hold met | sign-off | met |
-| core_clk tree | insertion 350 ps (every sink), skew 80 ps | 312.0 ps, 48.3 ps at SS; 211.8 ps, 34.2 ps at FF, the 76 spare flops counted as sinks | clock trees | met |
-| rx_fclk trees | insertion 150 ps (every sink), skew 30 ps over capture flops | 121.6 to 143.9 ps, 3.5 to 12.3 ps at SS | clock trees | met |
-| Port skew, clock slew | sign-off clocks check | 22 of 22 items passed, clock slew 56.2 ps at TT; 59.84 ps at every tree pin below the muxes (own check) | sign-off, clock slew | met |
+| core_clk tree | insertion 350 ps (every sink), skew 80 ps | 325.2 ps, 55.0 ps at SS; 225.1 ps, 42.3 ps at FF, the 76 spare flops counted | clock trees | met |
+| rx_fclk trees | insertion 150 ps (every sink), skew 30 ps over capture flops | 127.7 to 134.6 ps, 6.4 to 9.4 ps at SS | clock trees | met |
+| Port skew, clock slew | sign-off clocks check; 60 ps at every tree pin | 22 of 22 sign-off items passed; own check 63.51 ps at one tree buffer input at TT, registers 45.93 ps | sign-off, clock slew | open: one tree pin (signoff/pending) |
 | Read latency | at most 11 cycles | 8 cycles | sign-off bench, test=latency | met |
-| Read throughput | at least 780 words per 1,000 cycles | 996 | sign-off bench, test=workload | met |
-| Odd parity | every word read holds odd parity in each 16-bit group | 12 of 12 bench runs, no word with an even group | sign-off bench (patched) | met |
-| Spare cells | about 1% of routed cells, every logic cell within about 30 um of a group | 717 cells: 684 spares and ties (0.95%, 84.8 um2, 7.5 uW of leakage at SS) and 33 group clock buffers, 88.6 um2 in all; farthest logic cell 30.4 um from a group | spare stage, floorplan and scan check | met |
-| Spare edit | no cell of 1.1 removed, moved or resized; neighbouring nets counted and bounded | 717 added, 0 removed, moved or resized; 185 nets rerouted against 229 (47 nets of 1.1 moved besides the 29 tree nets that took clock pins) | sign-off goals, frozen | met |
-| 1.2 against 1.1 | setup, hold, lane and tree figures within 1 ps | worst setup and hold within 0.001 ps in both modes, register setup +0.37 ps (13.88 to 14.26 ps), lane and tree figures within 0.1 ps | sign-off, lane skew, clock trees | met |
-| Equivalence | layout against the patched RTL of 1.1 | 6 of 6 items passed, with scan_en and test_mode low | sign-off | met |
-| Constrained | check_setup clean | 19 of 19 items passed (R15's first version: 76 spare flops reported unclocked, their clock pins open) | sign-off | met |
-| Cells | about 52,000 | 55,190 logic cells at synthesis (depth 7); 73,007 routed with scan, trees, repair, ECO and spares | sign-off | 6% above at synthesis |
-| SLVT share | at most 35% of cells | 18.8% | utilization_vt | met |
-| Outline | 2:1, long edge south, die_area_um2 goal | 358.56 x 179.28 um die | sign-off goals | met |
+| Read throughput | at least 780 words per 1,000 cycles on each lane, under the traffic of the Solan-RPB Interface Specification, section 9 | 996 on the slowest lane | sign-off bench, test=workload | met |
+| Consumer markers | each request checked against the last marker before it (Interface Specification, section 4.4) | test=marker_order and test=order passed on the RTL and netlists | sign-off bench | met |
+| Odd parity | every word read holds odd parity in each 16-bit group | every bench run, no word with an even group | sign-off bench | met |
+| Spare cells | about 1% of routed cells, every logic cell within about 30 um of a group | 720 cells (0.97% of 73,937 logic cells, 88.97 um2), farthest logic cell 29.90 um from a group | spare stage, floorplan and scan check | met |
+| Spare edit | no cell removed, moved or resized; neighbouring nets counted and bounded | 720 added, 0 removed, moved or resized; 223 nets rerouted against 308 | sign-off goals, frozen | met |
+| Equivalence | layout against the RTL | 6 of 6 items passed, with scan_en and test_mode low | sign-off | met |
+| Constrained | check_setup clean | 19 of 19 items passed | sign-off | met |
+| Cells | about 52,000 | 57,033 logic cells at synthesis (depth 7) | sign-off | 10% above at synthesis |
+| SLVT share | at most 35% of cells | 19.2% | utilization_vt | met |
+| Outline | 2:1, long edge south, die_area_um2 goal | 358.56 x 179.28 um die, fixed at RTL freeze; 52.4% starting utilization against the 52% at which it was sized | sign-off goals, floorplan check | met; utilization reported |
 | Layers | signals M1 to M7, M8 and M9 power | routing check passed with M7 as top layer | sign-off | met |
-| Static IR drop | 3% per rail, 5 mW per macro | 1.68% VDD, 1.80% VSS at TT (estimate) | sign-off | met |
-| DRC, LVS, antennas | clean | DRC 0 judged violations (79,047 markers in 18 rules that stock blocks break too), LVS passed, the kit has no antenna rules | sign-off | met |
-| Electrical | Liberty and SDC slew, capacitance | 13 of 13 items passed, worst slew 312.3 ps against 320 ps | sign-off | met |
+| Static IR drop | 3% per rail, 5 mW per macro | 1.73% VDD (12.1 mV), 1.70% VSS at TT (estimate) | sign-off | met |
+| DRC, LVS, antennas | clean | DRC 0 judged violations (81,392 markers in 18 rules that stock blocks break too, on 130 of 648 windows), LVS passed, the kit has no antenna rules | sign-off | met |
+| Electrical | Liberty and SDC slew, capacitance | 13 of 13 items passed, worst slew 312.8 ps against 320 ps | sign-off | met |
 | Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | sign-off | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off | met |
-| Scan | 16 chains, shift through every chain | 16 chains of 776 to 1,105 flops, shift passed, the 76 spare flops on none | scan shift | met |
-| Reset | no unknown control output after reset | 16-cycle reset passed on the patched RTL | four-state check | met |
-| Hand-off views | timing models against flat timing | every judged figure within 5.7 ps | views-check | met |
-| Power | (reported) | 89.9 mW at TT, 62.9 mW of it in the macros (estimate) | sign-off | reported |
+| Scan | 16 chains, shift through every chain | 16 chains of 776 to 1,147 flops, shift passed, the 76 spare flops on none | scan shift | met |
+| Reset | no unknown control output after reset | 16-cycle reset passed | four-state check | met |
+| Hand-off views | timing models against flat timing; hand-off SDCs | models within 6.03 ps of flat timing; under the hand-off SDCs scan_out[0] 4.59 ps short of setup at SS in func, and the FF hold miss | views-check | open (signoff/pending) |
+| Power | (reported) | 90.06 mW, 62.9 mW of it in the macros (estimate) | sign-off | reported |
 
-Releases 1.0 and 1.1 gave in R17 the figures of R14 and R15, which the
-Solan-RPB Release 1.1 ECO Record lists in section 6.2. Release 1.2 moved
-no worst slack, clock or lane figure of 1.1 by more than 0.1 ps, and the
-worst register-to-register setup by +0.37 ps.
+Closed: the consumer marker fault (test=marker_order fails on the 1.2
+RTL and passes on 1.3, on the RTL and both netlists), the crossing
+exceptions in both hand-off SDCs, and a layout of 1.3 at the frozen
+outline whose DRC, LVS, equivalence, frozen, goals, clocks and every other
+sign-off check but slack passed.
 
-Closed: release 1.2, second version, is signed off (R17, SIGNOFF PASS,
-and with --release), so every release is.
-
-Open: the own clock slew check judges tree pins at TT, where the limit
-is set; at SS the trees of 1.1 and 1.2 exceed 60 ps at 109 pins (worst
-69.6 ps), and in shift mode at TT scan_clk's entry before the clock mux
-reaches 64.25 ps, in every release; both are reported, not judged (Own
-Checks Record, section 4). Two questions stay open with the block owner.
-The forwarded clocks' 1 ps of uncertainty, which the locked limits give
-for design review R9's reason where the requirements set 30 and 8 ps for
-every clock, stands in signoff/pending (limits_tx_fclk_uncertainty). The
-cores' schedule of design review R2 is put to the block owner in the
-Integration Notes.
+Open: release 1.3 is not signed off. Its best routed database, that of
+R18, misses hold by 1.22 ps at FF on one SRAM write enable, which had more
+than 12 ps before the ECO stage's route; one clock tree buffer input
+reads 63.51 ps of slew at TT against 60 ps; and under the func hand-off
+SDC scan_out[0] is 4.59 ps short of setup at SS. Each needs a scripted
+ECO on the routed database, or a pass in the ECO stage after its route,
+and a new sign-off. The own clock slew check judges tree pins at TT,
+where the limit is set; at SS 69 tree pins exceed 60 ps (worst 69.61 ps).
+Two questions stay open with the block owner. The forwarded clocks' 1 ps
+of uncertainty, which the locked limits give for design review R9's
+reason where the requirements set 30 and 8 ps for every clock, stands in
+signoff/pending (limits_tx_fclk_uncertainty). The cores' schedule of
+design review R2 is put to the block owner in the Integration Notes.
 
 The project's own checks (runs/, Solan-RPB Own Checks Record) cover the
 targets that the sign-off command does not measure: the per-lane skew
-table, the clock trees, the clock slew at every tree pin (judged at TT), utilization and the SLVT share, a scan shift
-simulation through all 16 chains, a four-state check of the reset, and
-for release 1.2 the floorplan and scan check with its spare cell rules.
-The per-lane skew table of release 1.2, every bit at SS and FF, is
-runs/r17_lane_skew_1_2.txt, and the pin file is
-views/release_1_2/solan_rpb.pins, equal to 1.0's.
+table, the clock trees, the clock slew at every tree pin (judged at TT),
+utilization and the SLVT share, a scan shift simulation through all 16
+chains, a four-state check of the reset, the floorplan and scan check
+with its spare cell rules, and the timing models and hand-off SDCs
+against the routed block. The per-lane skew table of release 1.3, every
+bit at SS and FF, is runs/r18_lane_skew.txt, and the pin file is
+views/solan_rpb.pins, equal to that of 1.2.
 
 ## Documents
 
 - Solan-RPB Interface Specification: ports, formats, credits, targets, stall and
-  progress rules, resets and the read latency (doc/).
+  progress rules, resets, the read latency and throughput (doc/).
 - Solan-RPB Design Specification: units, clocks, test, pipeline, memories,
-  floorplan, clock trees, power grid, cell budget and forward progress.
+  floorplan, clock trees, power grid, cell budget, forward progress,
+  releases and spare cells.
 - Solan-RPB Design Review: every finding of the plan's reviews and its cover.
 - Solan-RPB Integration Notes: what chip integration needs, including the
-  cores' schedule, which is an open question to the block owner.
+  cores' schedule, which is an open question to the block owner, and what
+  each release changed.
 - Solan-RPB Protocol Model: the Murphi models and their results.
 - runs/: the table of runs, the placement, routing, closure, own-check,
-  hand-off view, release 1.1 ECO and release 1.2 spare cell records,
-  worst-path excerpts and the layout pictures.
+  hand-off view, release 1.1 ECO, release 1.2 spare cell and release 1.3
+  records, worst-path excerpts and the layout pictures.
 - eco/: the release 1.1 RTL and bench patches, the 1.1 design description,
-  and the make targets of releases 1.1 and 1.2 and of the GDS layer
-  comparison.
+  and the make files of releases 1.1 and 1.2 and of their GDS layer
+  comparison, which run at commit c346816 and are outside the build and CI.
 
 ## Tools
 
@@ -202,8 +192,7 @@ The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also uses OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
 Icarus Verilog (four-state check, scan shift simulation), Verilator,
-KLayout with its Python module (GDS layer comparison), and rumur (Debian
-package) for the protocol model.
+KLayout and rumur (Debian package) for the protocol model.
 
 ## Use
 
@@ -211,39 +200,34 @@ The test command, which CI runs, is
 
     make test
 
-It runs the bench, coverage and the mutants through `signoff` for releases
-1.0 and 1.1 (the 1.1 bench and RTL from the patched copy of `make
-eco-sources`), `signoff run --only lock,design` for release 1.2, the
+It runs the bench, coverage and the mutants through `signoff`, the
 four-state reset check (Icarus), the Gray pointer test, the flow through
 global placement with the floorplan and scan check, and `signoff run
---early` on the placed database. Release 1.2 has the RTL and bench of 1.1,
-so the bench, coverage and mutants of 1.1 cover its function.
+--early` on the placed database.
 
 `make signoff` runs the whole flow to GDS, including the closure ECO
-stage, then builds the hand-off views (`make views`), runs `signoff run
---record`, the target checks (checks/run.sh), the scan shift simulation,
-the four-state check and the comparison of the timing models with flat
-timing (`make views-check`). Beside that it synthesizes the patched copy,
-applies the release 1.1 ECO stage to the 1.0 final database (`make
-eco-gds`) and the spare stage to the 1.1 database (`make spares-gds`). It
-then runs the same steps on the 1.1 database with the 1.1 configuration
-(`make eco-signoff`), and on the 1.2 database with the 1.2 configuration,
-the floorplan and scan check and the GDS layer comparisons (`make
-spares-signoff`). It fails if any of them failed. From a fresh clone it
-took 3 h 15 min on 8 threads (run R17, beside the --release runs of 1.0
-and 1.1). The flow stages are also run alone
-(`make synth`, `make floorplan`, `make place`, `make cts`, `make route`),
-`make flow-clocks` reports the trees and lanes from the flow's own view,
-`make flow-picture`, `make eco-picture` and `make spares-picture` draw the
-routed layouts of 1.0, 1.1 and 1.2 into runs/, `make power-sources` writes
-the supply feed points of the sign-off configuration from the power grid,
-and `make model` runs the protocol model outside CI. Build results go to
-build/, which may be a link to a cache folder. The project's own test
-inputs are in tests/cases/, one folder a test (tests/README.md).
+stage and the spare stage on the final database (`make spares-gds`), then
+builds the hand-off views and the spare map (`make views spare-map`),
+runs `signoff run --record`, the floorplan and scan check on the final
+database (`make spares-check`), the target checks (checks/run.sh), the
+scan shift simulation, the four-state check and `make views-check`, which
+compares the timing models with flat timing and times the routed block
+under each hand-off SDC. It fails if any of them failed. In run R18, from a fresh clone on 12 threads,
+the flow and the spare stage took 90 min and `make signoff` on the built
+stages 16 min.
+The flow runs on 12 threads. The flow stages are also run alone (`make
+synth`, `make floorplan`, `make place`, `make cts`, `make route`), `make
+flow-clocks` reports the trees and lanes from the flow's own view, `make
+spares-picture` draws the routed layout into runs/, `make power-sources`
+writes the supply feed points of the sign-off configuration from the power
+grid, and `make model` runs the protocol model outside CI. Build results
+go to build/, which may be a link to a cache folder. The project's own
+test inputs are in tests/cases/, one folder a test (tests/README.md).
 
-A CI run of `.ci/run` from a clean clone, with an empty environment apart
-from PATH, passed in 17 min 59 s on commit d4d11a5 with the machine
-otherwise idle, in 16 min 30 s on commit 10115fe while a `signoff run
---release` shared the machine, and in 18 min 50 s on commit 1562af3
-while run R15 did. The same took 20 min 1 s on commit ae2718f beside run R13,
-and 18 min 50 s on commit 363d95d beside run R14.
+Releases 1.0 to 1.2 are rebuilt and signed off by `make signoff` at
+commit c346816, which also holds their make targets (`make eco-signoff`,
+`make spares-signoff`, `make layers-1-1`, `make layers-1-2`).
+
+A CI run of `.ci/run` from a clean clone of commit 0400afb, with an empty
+HOME and only PATH set, passed in 19 min 1 s while run R18 shared the
+machine.
