@@ -312,7 +312,10 @@ The synthesis at E = 7 gave 9,789 um2 of cells after the scan-flop swap.
 The outline is therefore 358.56 by 179.28 um, with a core of 354.24 by
 174.96 um, each lane segment is 88.56 um, and the row fits with 24.24 um
 to spare (Solan-RPB Runs, run P2). The outline was frozen at RTL freeze
-and is held by the sign-off command as a goal on the die area.
+and is held by the sign-off command as a goal on the die area. The flow
+takes it from its settings rather than from the cell area, so the 10,113
+um2 of cells of release 1.3, with the consumer marker queue, fill 52.4% of
+the core at the start.
 
 7.2 Macro row
 -------------
