@@ -30,6 +30,11 @@ module rpb_tests (
   // a few cycles, so 30 cycles without a unit credit means it was passed over.
   localparam int TURN_CYCLES = 30;
 
+  // Cycles at the start of a reset in which run startup's pass 4 sends
+  // markers: rst_n reaches each lane's capture register within two rx_fclk
+  // edges, and a phase moved at the reset adds at most one more.
+  localparam int ENTRY_MARKER_CYCLES = 6;
+
   // ==========================================================================
   // Common tasks
   // ==========================================================================
@@ -563,15 +568,22 @@ module rpb_tests (
 
     // Pass 4: one marker a lane, sampled at the second rx_fclk edge after
     // rst_n rises, which is dropped, or at the third, which is taken. Lane 0
-    // takes edge 3 and the others edge 2, then the other way round.
+    // takes edge 3 and the others edge 2, then the other way round. Every
+    // lane also sends its marker in each cycle of the first six of the
+    // reset, so the inbound side enters reset with a marker in its capture
+    // register. The lane accepts no beat in reset (Interface Specification,
+    // section 8), so that marker must not join the data sampled at edge 2.
     for (int round = 0; round < 2; round++) begin
       reset_assert();
+      foreach (cores[lane]) cores[lane].begin_link(0, lane, 0, 1);
       set_random_phases();
       set_picture(16, 4);
       unit_limit    = 2;
       request_limit = 2;
       cores[0].configure_on_credit(16, 4, 2, 2);
-      cycles(MIN_RESET_CYCLES);
+      cycles(ENTRY_MARKER_CYCLES);
+      foreach (cores[lane]) cores[lane].start_pending = 0;
+      cycles(MIN_RESET_CYCLES - ENTRY_MARKER_CYCLES);
       reset_release();
       fork
         marker_at_edge(0, (round == 0) ? 3 : 2);
