@@ -427,6 +427,16 @@ area is the cell area without macros.
      - 0
      - 74,658
      - 11,624
+   * - R23
+     - a2ecba8
+     - make signoff THREADS=8 from a fresh clone with an empty build folder, every stage built again (166 min): SIGNOFF PASS, 30 passed, gate simulation 24 of 24 with the bench of a2ecba8, every own check passed, and runs/signoff.csv unchanged from R22
+     - +5.0 (SS, func)
+     - 0
+     - +1.8 (FF, shift)
+     - 0
+     - 0
+     - 74,658
+     - 11,624
 
 2. Records
 ==========
@@ -439,4 +449,4 @@ trials of the own checks in the Solan-RPB Own Checks Record, and the
 hand-off views in the Solan-RPB Hand-off Views Record. Runs E1, R13 and R14
 are described in the Solan-RPB Release 1.1 ECO Record, runs E2 to E8,
 R15, R16 and R17 in the Solan-RPB Release 1.2 Spare Cell Record, and runs
-S2, E9a, E9 and R18 to R22 in the Solan-RPB Release 1.3 Record.
+S2, E9a, E9 and R18 to R23 in the Solan-RPB Release 1.3 Record.

@@ -30,7 +30,7 @@ tree `make signoff` builds release 1.3 and runs its sign-off.
 | 1.1 | ae2718f | odd parity of the stored word, as a functional ECO on the 1.0 layout | signoff/solan_rpb_odd_parity.toml | R13, R14, R15, R17 | SIGNOFF PASS, and with --release |
 | 1.2, first version | 1562af3 | 38 groups of spare cells on the 1.1 layout, for metal-only fixes | signoff/solan_rpb_spares.toml | R15 | SIGNOFF OPEN on constrained (spare flop clock pins open). Superseded |
 | 1.2, second version | 10115fe | the same spares, with the spare flops clocked on the core_clk tree | signoff/solan_rpb_spares.toml | R17 | SIGNOFF PASS, and with --release |
-| 1.3 | b425042 | consumer markers take effect in arrival order; the hand-off SDCs carry the crossing exceptions; a new layout at the frozen outline | signoff/solan_rpb.toml | R22 | SIGNOFF PASS, and with --release |
+| 1.3 | b425042 | consumer markers take effect in arrival order; the hand-off SDCs carry the crossing exceptions; a new layout at the frozen outline | signoff/solan_rpb.toml | R22, R23 | SIGNOFF PASS, and with --release |
 
 Release 1.3 mends a fault of release 1.2. A request that a core sent
 between two consumer markers was checked against the position in effect
@@ -74,6 +74,17 @@ the per-lane skew table. Runs R19 to R21 tried
 other rules for the tree net and are recorded too: R19 failed drc on its
 double-width wires, R20 stopped in the ECO route, and R21 passed sign-off
 with the clock slew miss left.
+
+Run R23 ran `make signoff THREADS=8` from a fresh clone of commit a2ecba8
+with an empty build folder, so every stage was built again, the flow on
+its 12 threads (166 min in all). It gave SIGNOFF PASS with 30 checks
+passed, gate simulation of every bench run included (24 of 24 on both
+netlists), every own script passed, its record left runs/signoff.csv
+unchanged, and the own scripts printed R22's figures, so the figures
+below hold for commit a2ecba8 too. `signoff run --release` on R23's build
+passed with 31 checks, its record check holding the figures to
+runs/signoff.csv. runs/r23_signoff_1_3.txt holds both outputs and the
+own checks' verdicts.
 
 ### Release 1.3 against release 1.2
 
@@ -147,7 +158,12 @@ Closed: the consumer marker fault (test=marker_order fails on the 1.2
 RTL and passes on 1.3, on the RTL and both netlists), the crossing
 exceptions in both hand-off SDCs, and a layout of 1.3 at the frozen
 outline that gives SIGNOFF PASS and passes every own script, from `make
-signoff` on committed files.
+signoff` on committed files with an empty build folder (R23). A lane's
+capture register that keeps its control bits through reset, in place of
+clearing them, fails test=startup: its pass 4 sends markers in the first
+six reset cycles, and a marker sampled at rx_fclk edge 2 after rst_n
+rises must still be lost (Interface Specification, section 8). That
+fault was seen to fail the run on a changed copy of the RTL.
 
 Open: two questions stay with the block owner. The forwarded clocks' 1 ps
 of uncertainty, which the locked limits give for design review R9's
@@ -157,9 +173,8 @@ design review R2 is put to the block owner in the Integration Notes. The
 own clock slew check judges tree pins at TT, where the limit is set; at SS
 66 tree pins exceed 60 ps (worst 63.09 ps). Hold at FF has little room
 (+1.79 ps in shift, +3.32 ps in func), so an SoC that times the block
-flat should read those endpoints first (Integration Notes, section 2.3). The DRC deck runs on 130 of the 648 windows.
-R22 was built on a copy of R18's build folder; `make signoff` from an
-empty one rebuilds every stage, which has not been run at commit b425042.
+flat should read those endpoints first (Integration Notes, section 2.3).
+The DRC deck runs on 130 of the 648 windows.
 
 The project's own checks (runs/, Solan-RPB Own Checks Record) cover the
 targets that the sign-off command does not measure: the per-lane skew
@@ -220,7 +235,8 @@ under each hand-off SDC. It fails if any of them failed. In run R18,
 from a fresh clone on 12 threads, the flow and the spare stage took 90
 min, of which the ECO stage took 16 min; with its closing rounds that
 stage took 34 min in run R22, and `make signoff` on the built stages 15
-min.
+min. From an empty build folder `make signoff THREADS=8` took 166 min in
+run R23, with a CI run beside it for its first 18 min.
 The flow runs on 12 threads. The flow stages are also run alone (`make
 synth`, `make floorplan`, `make place`, `make cts`, `make route`), `make
 flow-clocks` reports the trees and lanes from the flow's own view, `make
@@ -234,6 +250,6 @@ Releases 1.0 to 1.2 are rebuilt and signed off by `make signoff` at
 commit c346816, which also holds their make targets (`make eco-signoff`,
 `make spares-signoff`, `make layers-1-1`, `make layers-1-2`).
 
-A CI run of `.ci/run` from a clean clone of commit 229b033, with an empty
-HOME and only PATH set, passed in 15 min 41 s with the machine otherwise
-idle.
+A CI run of `.ci/run` from a clean clone of commit a2ecba8, with an empty
+HOME and only PATH set, passed in 18 min 2 s, with run R23's flow
+running beside it on the same machine.
